@@ -265,8 +265,8 @@ class entry at its home index first. Each later read follows the chain flag of t
 1. An entry matches when it is valid and its key equals K. The lookup then ends as found, with that entry's class,
    sens and number. It is in chain when the entry is in the overflow table.
 2. Otherwise, if the chain flag is 0, the lookup ends as not found (absent).
-3. Otherwise the next read is overflow entry ptr, one hop. After 16 hops the lookup ends as not found and hop-limited,
-   even if the 16th entry has its chain flag set.
+3. Otherwise the next read is overflow entry ptr, one hop. The 16th hop is the last. If its entry neither matches nor
+   ends the chain, the lookup ends as not found and hop-limited.
 
 A lookup's result depends only on the table contents, never on timing, the recent-key cache or other windows.
 
