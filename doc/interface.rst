@@ -334,7 +334,8 @@ Cycles are counted on ``clk`` edges. A beat is accepted at the edge at which ``s
 are sampled high, and a record becomes valid at the edge after which ``m_axis_tvalid`` first shows it. The latency of a
 window is the number of edges from the acceptance of the beat that holds its pixel to the edge at which its record
 becomes valid, minus its deal slot. It is 12 for a window with no bank conflict, chain, or earlier sensitive window in
-its group, and at most 14 with up to two earlier sensitive windows in its group. A full ``m_axis`` path, a bank conflict
+its group, and at most 14 with up to two earlier sensitive windows in its group, provided no record of an earlier group
+still waits for the output. A full ``m_axis`` path, a bank conflict
 or a chain adds to it.
 
 
@@ -414,7 +415,8 @@ STATUS bits, each synchronized into ``pclk``:
      - the ``clk`` domain is in reset
    * - 5
      - LOADED
-     - LOAD is in effect in ``clk``, ``s_axis_tready`` is low and the block is drained, so table access is allowed
+     - LOAD is in effect in ``clk``, ``s_axis_tready`` is low and the block is drained, including the records on ``m_axis``, so
+       table access is allowed
 
 
 Table access
@@ -483,7 +485,7 @@ Each reset clears only its own domain. The clocks must run during every reset.
    * - ``rst_n``
      - 64 ``clk`` cycles
      - clears the stream, window former, partitions, collector, counters, BIST engines and the ``clk`` side of the APB
-       handshake; ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge that samples ``rst_n`` low until
+       handshake; ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_n`` itself, so they are low while ``rst_n`` is low and until
        the reset has been released inside; an APB access to a core register while ``clk`` is in reset returns
        ``pslverr``; afterwards the stream waits for a frame start
    * - ``presetn``
@@ -496,12 +498,13 @@ Each reset clears only its own domain. The clocks must run during every reset.
      - puts the TAP in Test-Logic-Reset with IDCODE selected, clears ``test_mode`` and ``bist_mode``, so a running BIST
        stops and STATUS.RELOAD stays set
 
-The 64 cycles of ``rst_n`` cover five ``pclk`` cycles, in which the ``pclk`` side sees CORE_RESET and withdraws a
+With ``pclk`` at 100 MHz, the 64 cycles of ``rst_n`` cover five ``pclk`` cycles, in which the ``pclk`` side sees CORE_RESET and withdraws a
 request, and two ``clk`` cycles in which the withdrawn request reaches ``clk`` before the reset is released. The
 minimum of ``presetn`` covers its own two-stage synchronizer.
 
 Any input may change in the first cycle after a reset is released: a beat offered then is accepted when
-``s_axis_tready`` rises, and an APB access is answered normally.
+``s_axis_tready`` rises. An APB access is answered normally, except that a core register returns ``pslverr`` until
+CORE_RESET has cleared in ``pclk``, about three ``pclk`` cycles after ``rst_n`` is released.
 
 
 Test access
@@ -547,7 +550,14 @@ finishes within 20,000 cycles. Its fail bits are sticky until the next BIST star
    * - 24:23
      - overflow macros 0 and 1
 
-Scan has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` high under SCAN_MODE.
+BIST done can be read only through MBIST_STATUS, and loading that instruction clears ``bist_mode``. Start BIST, wait
+at least 20,000 ``clk`` cycles in Run-Test/Idle, then load MBIST_STATUS. A pass through Run-Test/Idle under MBIST_RUN
+starts BIST again.
+
+Scan has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` high under SCAN_MODE. In
+capture, the tester pulses only one of ``clk`` and ``pclk`` in each capture cycle, and in shift it keeps the two
+clocks within 150 ps of each other. Every chain crossing between ``clk`` and ``pclk`` flip-flops, in either direction,
+has a lockup latch.
 
 
 Lookup partition ports
