@@ -335,8 +335,8 @@ are sampled high, and a record becomes valid at the edge after which ``m_axis_tv
 window is the number of edges from the acceptance of the beat that holds its pixel to the edge at which its record
 becomes valid, minus its deal slot. It is 12 for a window with no bank conflict, chain, or earlier sensitive window in
 its group, and at most 14 with up to two earlier sensitive windows in its group, provided no record of an earlier group
-still waits for the output. A full ``m_axis`` path, a bank conflict
-or a chain adds to it.
+still waits for the output. Results leave in window order, so a full ``m_axis`` path, a bank conflict
+or a chain adds to the latency of its own window and of every later window that waits behind it.
 
 
 Registers
@@ -406,7 +406,7 @@ STATUS bits, each synchronized into ``pclk``:
      - ``bist_mode`` is set
    * - 2
      - RELOAD
-     - memory BIST has run since the last write of 1 to this bit; the table contents are lost
+     - memory BIST has run since the last write of 1 to this bit or ``presetn``; the table contents are lost
    * - 3
      - RESYNC
      - the stream waits for a frame start, after ``rst_n`` or BIST
@@ -459,6 +459,8 @@ Ordering where requests meet
    * - two partitions on one overflow macro in a cycle
      - one is granted, round robin over the partitions; the other retries; each partition receives its responses in
        its own request order; the order between partitions is free and never visible at the ports
+   * - two or more partitions asking for one overflow entry in a cycle
+     - one read serves all of them
    * - a table write against traffic
      - never meet: the write is accepted only after the drain, and the stream stays stopped until LOAD is cleared
    * - a chain walk against a table write

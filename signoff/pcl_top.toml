@@ -1,0 +1,45 @@
+# Top-level sign-off configuration
+include = "signoff/pcl_top.limits.toml"
+design = "designs/pcl_top.json"
+
+[files]
+synth = "build/pcl_top/synth.v"
+odb = "build/pcl_top/6_final.odb"
+gds = "build/pcl_top/6_final.gds"
+
+# Operating and test modes, one SDC read with the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcl_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pcl_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pcl_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "pcl_part"
+lef = "build/pcl_part/pcl_part.lef"
+gds = "build/pcl_part/6_final.gds"
+lib = { slow = "build/pcl_part/pcl_part_slow.lib", fast = "build/pcl_part/pcl_part_fast.lib", typical = "build/pcl_part/pcl_part_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and chains are stitched after placement"
