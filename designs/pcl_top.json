@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=bist +mem_fault=u_part2.g_bank[1].u_bank.u_bank.u_macro +mem_fault_word=77 +mem_fault_bit=5 +mem_fault_value=1",
+      "+test=bist +mem_fault=u_part2.g_bank[1].u_bank.u_bank.u_macro +mem_fault_word=77 +mem_fault_bit=5 +mem_fault_value=1 +fail_macro=9",
       "+test=table",
       "+test=conflicts",
       "+test=frames",

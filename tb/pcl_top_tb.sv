@@ -1,0 +1,1519 @@
+// Hippocampus-PCL top-level testbench
+
+`timescale 1ns/1ps
+
+module pcl_top_tb;
+
+  import pcl_tb_pkg::*;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [63:0]  s_axis_tdata;
+  logic         s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic         pclk;
+  logic         presetn;
+  logic [11:0]  paddr;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         tck;
+  logic         trst_n;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         tdo_en;
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  pcl_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .paddr         (paddr),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  pcl_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  pcl_tb_tap u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo),
+    .tdo_en (tdo_en)
+  );
+
+  // Run settings and errors
+
+  localparam int DEAL_CYCLES = 8;
+
+  string test_name;
+  string case_root;
+  real period_ns;
+  int unsigned random_state;
+  int errors;
+  bit finishing;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 60) begin
+      $display("ERROR %t %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic stop_bench();
+    int total;
+    finishing = 1'b1;
+    total = errors + u_apb.errors + u_tap.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (%0d bench, %0d apb, %0d tap)", total, errors, u_apb.errors, u_tap.errors);
+    end
+    $finish;
+
+    // Hold the calling process, since the time step runs to its end after $finish
+    wait (!finishing);
+  endtask
+
+  task automatic fatal(input string message);
+    fail(message);
+    stop_bench();
+  endtask
+
+  // Clocks
+
+  realtime clk_high;
+  realtime clk_low;
+
+  function automatic real clock_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) begin
+      value = 0.941;
+    end
+    return value;
+  endfunction
+
+  initial begin
+    clk = 1'b0;
+    period_ns = clock_period();
+    clk_high = real'(int'(period_ns * 500.0)) / 1000.0;
+    clk_low = period_ns - clk_high;
+    #0.3;
+    forever begin
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low);
+    end
+  end
+
+  // Start pclk and tck at phases of their own, so every run sees the clocks asynchronous
+  initial begin
+    pclk = 1'b0;
+    #(1.0 + real'(seed_phase(1) % 9973) / 1000.0);
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    #(2.0 + real'(seed_phase(2) % 19937) / 1000.0);
+    forever begin
+      tck = 1'b1;
+      #10.0;
+      tck = 1'b0;
+      #10.0;
+    end
+  end
+
+  function automatic int unsigned seed_phase(input int which);
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    return (seed * 2654435761 + which * 40503) ^ 32'h5bd1e995;
+  endfunction
+
+  // Number of the coming rising edge of clk
+  longint cycle;
+
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Case files
+
+  logic [79:0]  raster [MAX_BEATS];
+  logic [143:0] table_lines [MAX_TABLE];
+  logic [127:0] expect_record [MAX_RECORDS];
+  logic [31:0]  expect_info [MAX_RECORDS];
+  logic [63:0]  beat_counts [MAX_BEATS];
+  logic [31:0]  case_counts [8];
+  int beats;
+  int table_writes;
+  int records;
+  string case_name;
+
+  function automatic bit all_ones(input logic [143:0] value, input int width);
+    for (int i = 0; i < width; i++) begin
+      if (value[i] !== 1'b1) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic open_check(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fatal($sformatf("case file %s cannot be read", path));
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int lines;
+    folder = {case_root, "/", name, "/"};
+    case_name = name;
+    foreach (raster[i]) raster[i] = '1;
+    foreach (table_lines[i]) table_lines[i] = '1;
+    foreach (expect_record[i]) expect_record[i] = '1;
+    foreach (expect_info[i]) expect_info[i] = '1;
+    foreach (beat_counts[i]) beat_counts[i] = '1;
+    foreach (case_counts[i]) case_counts[i] = '1;
+    open_check({folder, "raster.hex"});
+    open_check({folder, "table.hex"});
+    open_check({folder, "expect.hex"});
+    open_check({folder, "expect_info.hex"});
+    open_check({folder, "beat_counts.hex"});
+    open_check({folder, "counts.hex"});
+    $readmemh({folder, "raster.hex"}, raster);
+    $readmemh({folder, "table.hex"}, table_lines);
+    $readmemh({folder, "expect.hex"}, expect_record);
+    $readmemh({folder, "expect_info.hex"}, expect_info);
+    $readmemh({folder, "beat_counts.hex"}, beat_counts);
+    $readmemh({folder, "counts.hex"}, case_counts);
+
+    // Find the sentinels
+    beats = -1;
+    for (int i = 0; i < MAX_BEATS; i++) if (all_ones(144'(raster[i]), 80)) begin beats = i; break; end
+    table_writes = -1;
+    for (int i = 0; i < MAX_TABLE; i++) if (all_ones(table_lines[i], 144)) begin table_writes = i; break; end
+    records = -1;
+    for (int i = 0; i < MAX_RECORDS; i++) if (all_ones(144'(expect_record[i]), 128)) begin records = i; break; end
+    lines = -1;
+    for (int i = 0; i < MAX_RECORDS; i++) if (all_ones(144'(expect_info[i]), 32)) begin lines = i; break; end
+    if (beats <= 0 || table_writes < 0 || records < 0 || lines != records) begin
+      fatal($sformatf("case %s: sentinel missing or files disagree (beats %0d, table %0d, records %0d, info %0d)",
+                      name, beats, table_writes, records, lines));
+    end
+    if (!all_ones(144'(beat_counts[beats]), 64) || all_ones(144'(beat_counts[beats - 1]), 64)
+        || !all_ones(144'(case_counts[4]), 32)) begin
+      fatal($sformatf("case %s: beat_counts.hex or counts.hex has the wrong length", name));
+    end
+    if (case_counts[0] != 32'(beats * 64) || case_counts[1] != 32'(records)
+        || case_counts[2] != beat_counts[beats - 1][31:0] || case_counts[3] != beat_counts[beats - 1][63:32]) begin
+      fatal($sformatf("case %s: counts.hex disagrees with the other files", name));
+    end
+    if (raster[0][65] !== 1'b1) begin
+      fatal($sformatf("case %s: the first beat carries no frame start", name));
+    end
+    $display("%t case %s: %0d beats, %0d table writes, %0d records, %0d unknown, %0d hop-limited", $realtime, name,
+             beats, table_writes, records, case_counts[2], case_counts[3]);
+  endtask
+
+  // Counts after a prefix of beats
+  function automatic logic [31:0] unknown_after(input int prefix);
+    return prefix == 0 ? 32'h0 : beat_counts[prefix - 1][31:0];
+  endfunction
+
+  function automatic logic [31:0] hoplimit_after(input int prefix);
+    return prefix == 0 ? 32'h0 : beat_counts[prefix - 1][63:32];
+  endfunction
+
+  function automatic int records_before(input int prefix);
+    int count;
+    count = 0;
+    for (int i = 0; i < records; i++) begin
+      if (int'(expect_info[i][19:0]) < prefix) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Raster source
+
+  longint accept_edge [MAX_BEATS];
+  bit beat_accepted [MAX_BEATS];
+  int source_mode;
+  int source_sent;
+  bit source_stop;
+  bit source_hold;
+  bit source_holding;
+  bit source_aborted;
+
+  function automatic int extra_gap();
+    if (source_mode == 1 && random_range(0, 99) < 25) begin
+      return random_range(1, 12);
+    end
+    if (source_mode == 2) begin
+      return random_range(16, 40);
+    end
+    return 0;
+  endfunction
+
+  task automatic drive_beat(input int index);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = raster[index][63:0];
+    s_axis_tlast = raster[index][64];
+    s_axis_tuser = raster[index][65];
+  endtask
+
+  task automatic idle_source();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
+  endtask
+
+  // Offer beats first to last - 1; a beat is never withdrawn, except when rst_n is asserted
+  task automatic send_beats(input int first, input int last, input bit start_now = 1'b0);
+    int gap;
+    source_aborted = 1'b0;
+    source_sent = first;
+    for (int b = first; b < last; b++) begin
+      if (source_stop) begin
+        break;
+      end
+      gap = int'(raster[b][79:68]) + extra_gap();
+      if (!(start_now && b == first)) begin
+        @(negedge clk);
+      end
+      if (gap > 0) begin
+        s_axis_tvalid = 1'b0;
+        repeat (gap) @(negedge clk);
+      end
+      while (source_hold) begin
+        s_axis_tvalid = 1'b0;
+        source_holding = 1'b1;
+        @(negedge clk);
+      end
+      source_holding = 1'b0;
+      drive_beat(b);
+      beat_accepted[b] = 1'b0;
+      forever begin
+        @(posedge clk);
+        if (rst_n !== 1'b1) begin
+          source_aborted = 1'b1;
+          break;
+        end
+        if (s_axis_tready === 1'b1) begin
+          break;
+        end
+      end
+      if (source_aborted) begin
+        @(negedge clk);
+        idle_source();
+        return;
+      end
+      accept_edge[b] = cycle;
+      beat_accepted[b] = 1'b1;
+      source_sent = b + 1;
+    end
+    @(negedge clk);
+    idle_source();
+  endtask
+
+  // Result sink
+
+  int sink_mode;
+  int sink_count;
+
+  always @(negedge clk) begin
+    case (sink_mode)
+      0: m_axis_tready = 1'b1;
+      1: m_axis_tready = random_range(0, 99) < 60;
+      2: begin
+        if (sink_count <= 0) begin
+          m_axis_tready = !m_axis_tready;
+          sink_count = m_axis_tready ? random_range(1, 150) : random_range(1, 400);
+        end else begin
+          sink_count--;
+        end
+      end
+      default: m_axis_tready = 1'b0;
+    endcase
+  end
+
+  // Port monitor
+
+  bit started;
+  bit rst_sampled_low;
+  bit m_shown_before;
+  bit m_taken_before;
+  bit m_waiting_before;
+  logic [127:0] m_data_before;
+  longint m_valid_edge;
+  int frames_since_reset;
+  longint records_seen;
+  string stream_stopped_by;
+
+  always @(posedge clk) begin
+    if (started) begin
+      // Ports quiet in reset
+      if (rst_sampled_low) begin
+        if (s_axis_tready !== 1'b0) fail("s_axis_tready is high after an edge that sampled rst_n low");
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high after an edge that sampled rst_n low");
+      end
+
+      // Results: AXI4-Stream rules and latency start
+      if (m_axis_tvalid === 1'b1) begin
+        if (!m_shown_before || m_taken_before) begin
+          m_valid_edge = cycle - 1;
+        end
+        if (m_waiting_before && m_axis_tdata !== m_data_before) begin
+          fail($sformatf("m_axis_tdata changed from %032h to %032h while tvalid waited for tready", m_data_before, m_axis_tdata));
+        end
+      end else if (m_waiting_before && rst_n === 1'b1 && !rst_sampled_low) begin
+        fail("m_axis_tvalid withdrawn before its record moved");
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        records_seen++;
+        record_taken(m_axis_tdata, m_valid_edge);
+      end
+      m_waiting_before = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      m_taken_before = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+      m_shown_before = m_axis_tvalid === 1'b1;
+      m_data_before = m_axis_tdata;
+
+      // Frames started since rst_n, and no beat while LOAD or BIST holds the stream
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        if (s_axis_tuser === 1'b1) begin
+          frames_since_reset++;
+        end
+        if (stream_stopped_by != "") begin
+          fail({"beat accepted while ", stream_stopped_by, " holds the stream"});
+        end
+      end
+    end
+    // A reset ends the case in progress once the records moved at this edge are checked
+    if (rst_n === 1'b0) begin
+      started = 1'b1;
+      frames_since_reset = 0;
+      sb_active = 1'b0;
+    end
+    rst_sampled_low = rst_n === 1'b0;
+  end
+
+  // Scoreboard
+
+  bit sb_active;
+  int sb_index;
+  int sb_limit;
+  int frame_shift;
+  bit latency_limit_on;
+  int latency_low;
+  int latency_high;
+  int eligible_high;
+  int eligible_count;
+  int exact_count;
+
+  function automatic string record_text(input logic [127:0] r);
+    return $sformatf("x %0d y %0d class %04h sens %0d orient %0d chain %0d entry %0d frame %0d",
+                     r[11:0], r[31:16], r[47:32], r[51:48], r[54:52], r[55], r[66:56], r[95:80]);
+  endfunction
+
+  function automatic void record_taken(input logic [127:0] data, input longint valid_edge);
+    logic [127:0] expected;
+    logic [31:0] info;
+    int beat;
+    int slot;
+    int earlier;
+    int latency;
+    bit eligible;
+    if (!sb_active) begin
+      fail($sformatf("record with no window outstanding: %032h (%s)", data, record_text(data)));
+      return;
+    end
+    if (sb_index >= sb_limit) begin
+      fail($sformatf("record %0d of case %s beyond the %0d expected: %032h (%s)", sb_index, case_name, sb_limit, data,
+                     record_text(data)));
+      sb_index++;
+      return;
+    end
+    expected = expect_record[sb_index];
+    expected[95:80] = expected[95:80] + 16'(frame_shift);
+    if (data !== expected) begin
+      fail($sformatf("case %s record %0d is %032h (%s), expected %032h (%s)", case_name, sb_index, data,
+                     record_text(data), expected, record_text(expected)));
+    end
+
+    // Latency from the acceptance of the beat and the deal slot
+    info = expect_info[sb_index];
+    beat = int'(info[19:0]);
+    slot = int'(expected[5:3]);
+    earlier = int'(info[27:25]);
+    if (beat >= beats || !beat_accepted[beat]) begin
+      fail($sformatf("case %s record %0d left before its beat %0d was accepted", case_name, sb_index, beat));
+    end else begin
+      latency = int'(valid_edge - accept_edge[beat]) - slot;
+      if (latency < latency_low) latency_low = latency;
+      if (latency > latency_high) latency_high = latency;
+      if (latency < BASE_LATENCY + earlier) begin
+        fail($sformatf("case %s record %0d has latency %0d, below %0d for %0d earlier sensitive windows in its group",
+                       case_name, sb_index, latency, BASE_LATENCY + earlier, earlier));
+      end
+      eligible = !info[24] && !info[28] && info[23:20] == 0 && earlier <= 2;
+      if (eligible) begin
+        eligible_count++;
+        if (latency > eligible_high) eligible_high = latency;
+        if (latency == BASE_LATENCY + earlier) exact_count++;
+        if (latency_limit_on && latency > LATENCY_LIMIT) begin
+          fail($sformatf("case %s record %0d (beat %0d slot %0d, %0d earlier) has latency %0d, above %0d",
+                         case_name, sb_index, beat, slot, earlier, latency, LATENCY_LIMIT));
+        end
+        if (latency_limit_on && earlier == 0 && latency != BASE_LATENCY) begin
+          fail($sformatf("case %s record %0d (beat %0d slot %0d) has latency %0d, expected %0d with no earlier sensitive window",
+                         case_name, sb_index, beat, slot, latency, BASE_LATENCY));
+        end
+      end
+    end
+    sb_index++;
+  endfunction
+
+  function automatic void expect_records(input int limit, input int origin);
+    sb_active = 1'b1;
+    sb_index = 0;
+    sb_limit = limit;
+    latency_low = 1 << 30;
+    latency_high = 0;
+    frame_shift = frames_since_reset - origin;
+  endfunction
+
+  task automatic wait_records(input int count, input int timeout_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (sb_index < count && waited < timeout_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sb_index < count) begin
+      fail($sformatf("%s: %0d of %0d records after %0d cycles", what, sb_index, count, timeout_cycles));
+    end
+  endtask
+
+  // Registers
+
+  logic [31:0] wdata_shadow [4];
+  bit wdata_known;
+  logic [127:0] table_image [ALL_ENTRIES];
+  bit table_image_known [ALL_ENTRIES];
+
+  task automatic read_status(output logic [31:0] status);
+    u_apb.read(A_STATUS, status);
+  endtask
+
+  task automatic check_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    u_apb.read_check(A_STATUS, expected, mask, {"STATUS ", what});
+  endtask
+
+  // Poll STATUS until the masked bits match
+  task automatic poll_status(input int bit_number, input logic value, input int tries, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < tries; i++) begin
+      read_status(status);
+      if (status[bit_number] === value) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS bit %0d never read %0d: %s (last %08h)", bit_number, value, what, status));
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  task automatic set_load(input bit on);
+    if (!on) begin
+      stream_stopped_by = "";
+    end
+    u_apb.write(A_CTRL, {31'h0, on});
+    if (on) begin
+      poll_status(S_LOADED, 1'b1, 200, "LOADED after CTRL.LOAD = 1");
+      stream_stopped_by = "CTRL.LOAD";
+    end else begin
+      poll_status(S_LOADED, 1'b0, 20, "LOADED after CTRL.LOAD = 0");
+    end
+  endtask
+
+  task automatic put_wdata(input logic [127:0] data);
+    for (int w = 0; w < 4; w++) begin
+      if (!wdata_known || wdata_shadow[w] !== data[32 * w +: 32]) begin
+        u_apb.write(A_TBL_WDATA0 + 12'(4 * w), data[32 * w +: 32]);
+        wdata_shadow[w] = data[32 * w +: 32];
+      end
+    end
+    wdata_known = 1'b1;
+  endtask
+
+  // Write one entry with TBL_CMD; error is pslverr
+  task automatic table_write(input int entry, input logic [127:0] data, output bit error);
+    logic [31:0] unused;
+    bit aborted;
+    put_wdata(data);
+    u_apb.write(A_TBL_INDEX, 32'(entry));
+    u_apb.access(1'b1, A_TBL_CMD, CMD_WRITE, unused, error, aborted);
+    if (aborted) begin
+      fail($sformatf("table write of entry %0d got no response", entry));
+    end
+    if (!error && !aborted && entry < ALL_ENTRIES) begin
+      table_image[entry] = data;
+      table_image_known[entry] = 1'b1;
+    end
+  endtask
+
+  task automatic table_read(input int entry, input int copy, output logic [127:0] data, output bit error);
+    logic [31:0] unused;
+    bit aborted;
+    data = '0;
+    u_apb.write(A_TBL_INDEX, 32'(entry) | (32'(copy) << 16));
+    u_apb.access(1'b1, A_TBL_CMD, CMD_READ, unused, error, aborted);
+    if (aborted) begin
+      fail($sformatf("table read of entry %0d got no response", entry));
+      return;
+    end
+    if (!error) begin
+      for (int w = 0; w < 4; w++) begin
+        u_apb.read(A_TBL_RDATA0 + 12'(4 * w), data[32 * w +: 32]);
+      end
+    end
+  endtask
+
+  // Write every line of the case's table.hex between CTRL.LOAD = 1 and 0
+  task automatic load_table();
+    bit error;
+    int entry;
+    set_load(1'b1);
+    for (int i = 0; i < table_writes; i++) begin
+      entry = int'(table_lines[i][138:128]);
+      table_write(entry, table_lines[i][127:0], error);
+      if (error) begin
+        fail($sformatf("table write %0d (entry %0d) of case %s returned pslverr", i, entry, case_name));
+      end
+    end
+    set_load(1'b0);
+    $display("%t table of case %s written", $realtime, case_name);
+  endtask
+
+  task automatic clear_counters();
+    u_apb.write(A_UNKNOWN, 32'h0);
+    u_apb.write(A_HOPLIMIT, 32'h0);
+  endtask
+
+  task automatic check_counters(input logic [31:0] unknown, input logic [31:0] hoplimit, input string what);
+    u_apb.read_check(A_UNKNOWN, unknown, '1, {"UNKNOWN_COUNT ", what});
+    u_apb.read_check(A_HOPLIMIT, hoplimit, '1, {"HOPLIMIT_COUNT ", what});
+  endtask
+
+  // Wait until the block has drained after the last accepted beat
+  task automatic wait_idle(input string what);
+    wait_pclk(4);
+    poll_status(S_IDLE, 1'b1, 300, what);
+  endtask
+
+  // Registers that need no traffic
+  task automatic check_registers();
+    logic [31:0] data;
+    $display("%t registers", $realtime);
+    u_apb.read_check(A_ID, BLOCK_ID, '1, "ID");
+    u_apb.read_check(A_TBL_CMD, 32'h0, '1, "TBL_CMD");
+    u_apb.read_check(12'h00c, 32'h0, '1, "unlisted address 00c");
+    u_apb.write(12'h00c, 32'hffff_ffff);
+    u_apb.read_check(12'h00c, 32'h0, '1, "unlisted address 00c after a write");
+    u_apb.write(12'hffc, 32'h1234_5678);
+    u_apb.read_check(12'hffc, 32'h0, '1, "unlisted address ffc");
+    u_apb.read_check(12'h048, 32'h0, '1, "unlisted address 048");
+    u_apb.write(A_TBL_INDEX, 32'h0003_07ff);
+    u_apb.read_check(A_TBL_INDEX, 32'h0003_07ff, 32'h0003_07ff, "TBL_INDEX");
+    u_apb.write(A_TBL_INDEX, 32'h0002_0155);
+    u_apb.read_check(A_TBL_INDEX, 32'h0002_0155, 32'h0003_07ff, "TBL_INDEX");
+    for (int w = 0; w < 4; w++) begin
+      data = 32'hc3a5_0000 | 32'(w * 4369);
+      u_apb.write(A_TBL_WDATA0 + 12'(4 * w), data);
+      wdata_shadow[w] = data;
+    end
+    wdata_known = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      u_apb.read_check(A_TBL_WDATA0 + 12'(4 * w), 32'hc3a5_0000 | 32'(w * 4369), '1, $sformatf("TBL_WDATA%0d", w));
+    end
+    u_apb.read_check(A_CTRL, 32'h0, 32'h1, "CTRL");
+    u_apb.write(A_STATUS, 32'h0);
+    check_status(32'h3b, 32'h09, "after reset (IDLE and RESYNC set, BIST, CORE_RESET and LOADED clear)");
+  endtask
+
+  // Resets
+
+  task automatic pulse_rst_n(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn(input int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    wdata_known = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic pulse_trst_n(input int cycles);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (cycles) @(negedge tck);
+    trst_n = 1'b1;
+    u_tap.tms = 1'b0;
+  endtask
+
+  task automatic reset_all();
+    fork
+      pulse_rst_n(RST_CLK_CYCLES + 16);
+      pulse_presetn(RST_PCLK_CYCLES + 4);
+      pulse_trst_n(RST_TCK_CYCLES + 2);
+    join
+    repeat (24) @(negedge clk);
+  endtask
+
+  // Case runs
+
+  // Send a whole case and check its records and counters
+  task automatic run_case(input string what, input int origin, input bit clear);
+    if (clear) begin
+      clear_counters();
+    end
+    expect_records(records, origin);
+    send_beats(0, beats);
+    finish_case(what, beats, records);
+  endtask
+
+  task automatic finish_case(input string what, input int prefix, input int count);
+    wait_records(count, 20000 + 400 * prefix, what);
+    wait_idle({what, ": IDLE after the last beat"});
+    if (sb_index != count) begin
+      fail($sformatf("%s: %0d records, expected %0d", what, sb_index, count));
+    end
+    check_counters(unknown_after(prefix), hoplimit_after(prefix), what);
+    sb_active = 1'b0;
+    $display("%t %s: %0d records checked, latency %0d to %0d", $realtime, what, count, latency_low, latency_high);
+  endtask
+
+  // TAP helpers
+
+  task automatic check_tap(input string when);
+    logic [63:0] value;
+    u_tap.check_idcode(when);
+    u_tap.shift_ir(IR_BYPASS, 1'b1);
+    u_tap.check_bypass("BYPASS");
+    u_tap.shift_ir(4'b1010, 1'b1);
+    u_tap.check_bypass("unused instruction 1010");
+    u_tap.shift_ir(IR_SCAN_MODE, 1'b1);
+    u_tap.check_bypass("SCAN_MODE");
+    u_tap.reset_by_tms();
+    u_tap.check_idcode({when, " after Test-Logic-Reset by tms"});
+    u_tap.shift_ir(IR_BYPASS, 1'b1);
+    u_tap.shift_ir(IR_IDCODE, 1'b1);
+    u_tap.check_idcode({when, " after IR = IDCODE"});
+  endtask
+
+  // Run MBIST for at least the given clk cycles and read MBIST_STATUS
+  task automatic bist_pass(input int tck_cycles, output bit done, output logic [24:0] fails, output int clk_cycles);
+    logic [63:0] value;
+    realtime start;
+    u_tap.shift_ir(IR_MBIST_RUN, 1'b1);
+    if (tck_cycles > 8) begin
+      u_tap.go_idle(8);
+      stream_stopped_by = "BIST";
+      u_tap.go_idle(tck_cycles - 8);
+    end else begin
+      u_tap.go_idle(tck_cycles);
+    end
+    start = u_tap.idle_entry_time;
+    stream_stopped_by = "";
+    u_tap.shift_ir(IR_MBIST_STATUS, 1'b0);
+    u_tap.shift_dr(MBIST_STATUS_BITS, 64'h0, value, 1'b1);
+    clk_cycles = int'((u_tap.update_ir_time - start) / period_ns);
+    done = value[0];
+    fails = value[25:1];
+  endtask
+
+  function automatic int tck_for(input int clk_cycles);
+    return int'(real'(clk_cycles) * period_ns / 20.0) + 1;
+  endfunction
+
+  // Tests
+
+  // Throughput on the workload case
+  task automatic test_workload();
+    real rate;
+    longint span;
+    load_case("workload");
+    load_table();
+    sink_mode = 0;
+    source_mode = 0;
+    for (int i = 0; i < beats; i++) begin
+      if (raster[i][79:68] != 0) fail("workload case has idle cycles between beats");
+    end
+    clear_counters();
+    expect_records(records, 0);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    send_beats(0, beats);
+    wait_records(records, 20000 + 400 * beats, "workload");
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    finish_case("workload", beats, records);
+
+    // Windows over the cycles from the first acceptance to the last, plus the eight deal cycles of the last beat.
+    // At one beat every eight cycles this is exactly 8.
+    span = accept_edge[beats - 1] - accept_edge[0] + longint'(DEAL_CYCLES);
+    rate = real'(case_counts[0]) / real'(span);
+    $display("FIGURE sustained_windows_per_cycle %0.3f", rate);
+    $display("%t workload: %0d windows in %0d cycles", $realtime, case_counts[0], span);
+    if (rate < THROUGHPUT_GOAL) begin
+      fail($sformatf("sustained %0.3f windows a cycle, below %0.1f", rate, THROUGHPUT_GOAL));
+    end
+  endtask
+
+  // Latency of every record
+  task automatic test_latency();
+    load_case("latency");
+    load_table();
+    sink_mode = 0;
+    source_mode = 0;
+    latency_limit_on = 1'b1;
+    run_case("latency", 0, 1'b1);
+    $display("FIGURE latency_cycles %0d", eligible_high);
+    $display("%t latency: %0d records without conflict or chain and at most two earlier sensitive windows, %0d at the base value",
+             $realtime, eligible_count, exact_count);
+    if (eligible_count == 0) begin
+      fail("latency case has no record without conflict or chain");
+    end
+  endtask
+
+  // Bank conflicts and chains with long backpressure
+  task automatic test_conflicts();
+    load_case("conflicts");
+    load_table();
+    sink_mode = 2;
+    source_mode = 1;
+    run_case("conflicts", 0, 1'b1);
+  endtask
+
+  // Frames with pauses, and the counters at a few pauses
+  task automatic test_frames();
+    int stops [3];
+    load_case("frames");
+    load_table();
+    sink_mode = 1;
+    source_mode = 1;
+    clear_counters();
+    expect_records(records, 0);
+    stops[0] = beats / 5;
+    stops[1] = beats / 2;
+    stops[2] = beats - 3;
+    fork
+      send_beats(0, beats);
+      begin
+        for (int i = 0; i < 3; i++) begin
+          wait (source_sent >= stops[i]);
+          source_hold = 1'b1;
+          wait (source_holding);
+          wait_idle($sformatf("frames: IDLE in a pause after %0d beats", source_sent));
+          check_counters(unknown_after(source_sent), hoplimit_after(source_sent),
+                         $sformatf("frames after %0d beats", source_sent));
+          if (sb_index != records_before(source_sent)) begin
+            fail($sformatf("frames: %0d records after %0d beats, expected %0d", sb_index, source_sent,
+                           records_before(source_sent)));
+          end
+          source_hold = 1'b0;
+        end
+      end
+    join
+    finish_case("frames", beats, records);
+  endtask
+
+  // Table access, refusals and the recent-key caches
+  task automatic test_table();
+    logic [127:0] data;
+    logic [127:0] cache_a_raster [MAX_BEATS];
+    logic [143:0] overflow_write;
+    bit error;
+    int entry;
+    int mismatches;
+    int cache_a_beats;
+
+    load_case("tablefull");
+
+    // Refused with LOAD = 0
+    $display("%t table: refusals", $realtime);
+    u_apb.write(A_TBL_INDEX, 32'd5);
+    u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write with CTRL.LOAD = 0");
+    u_apb.expect_error(1'b1, A_TBL_CMD, CMD_READ, "table read with CTRL.LOAD = 0");
+
+    // Every entry of every copy
+    load_table();
+    set_load(1'b1);
+    $display("%t table: read back", $realtime);
+    mismatches = 0;
+    for (int copy = 0; copy < 4; copy++) begin
+      for (entry = 0; entry < CLASS_ENTRIES; entry++) begin
+        table_read(entry, copy, data, error);
+        if (error || data !== table_image[entry] || !table_image_known[entry]) begin
+          mismatches++;
+          if (mismatches <= 8) begin
+            fail($sformatf("class entry %0d copy %0d reads %032h%s, written %032h", entry, copy, data,
+                           error ? " with pslverr" : "", table_image[entry]));
+          end
+        end
+      end
+    end
+    for (entry = CLASS_ENTRIES; entry < ALL_ENTRIES; entry++) begin
+      table_read(entry, entry % 4, data, error);
+      if (error || data !== table_image[entry] || !table_image_known[entry]) begin
+        mismatches++;
+        if (mismatches <= 8) begin
+          fail($sformatf("overflow entry %0d reads %032h%s, written %032h", entry, data, error ? " with pslverr" : "",
+                         table_image[entry]));
+        end
+      end
+    end
+    if (mismatches > 0) fail($sformatf("%0d table entries read back wrong", mismatches));
+
+    // Bad commands and entry numbers change nothing
+    put_wdata(128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210);
+    u_apb.write(A_TBL_INDEX, 32'd512);
+    u_apb.expect_error(1'b1, A_TBL_CMD, 32'd3, "TBL_CMD with both bits set");
+    u_apb.expect_error(1'b1, A_TBL_CMD, 32'd0, "TBL_CMD with neither bit set");
+    u_apb.write(A_TBL_INDEX, 32'd1536);
+    u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write of entry 1536");
+    u_apb.expect_error(1'b1, A_TBL_CMD, CMD_READ, "table read of entry 1536");
+    u_apb.write(A_TBL_INDEX, 32'd2047);
+    u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write of entry 2047");
+    for (int i = 0; i < 6; i++) begin
+      entry = i < 3 ? 512 + 511 * (i % 2) : 1024 + 511 * (i % 2);
+      table_read(entry, i % 4, data, error);
+      if (error || data !== table_image[entry]) begin
+        fail($sformatf("entry %0d reads %032h after refused commands, written %032h", entry, data, table_image[entry]));
+      end
+    end
+    set_load(1'b0);
+
+    // The raster of tablefull
+    sink_mode = 0;
+    source_mode = 0;
+    run_case("tablefull", 0, 1'b1);
+
+    // Not drained: records held by m_axis_tready
+    $display("%t table: refusals while not drained", $realtime);
+    sink_mode = 3;
+    clear_counters();
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats);
+      begin
+        wait (sb_index == 0 && m_axis_tvalid === 1'b1);
+        repeat (40) @(posedge clk);
+        u_apb.write(A_CTRL, 32'h1);
+        wait_pclk(8);
+        check_status(32'h21, 32'h00, "while records are held (IDLE and LOADED clear)");
+        u_apb.write(A_TBL_INDEX, 32'd7);
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write while records are held");
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_READ, "table read while records are held");
+        sink_mode = 1;
+        poll_status(S_LOADED, 1'b1, 400, "LOADED once the held records left");
+        table_read(7, 2, data, error);
+        if (error || data !== table_image[7]) begin
+          fail($sformatf("entry 7 reads %032h%s after the drain, written %032h", data, error ? " with pslverr" : "",
+                         table_image[7]));
+        end
+        set_load(1'b0);
+      end
+    join
+    finish_case("tablefull with held records", beats, records);
+    sink_mode = 0;
+
+    // Caches: cache_a, one overflow write, the same raster again
+    load_case("cache_b");
+    overflow_write = table_lines[0];
+    load_case("cache_a");
+    cache_a_beats = beats;
+    for (int i = 0; i < beats; i++) cache_a_raster[i] = raster[i][79:0];
+    load_table();
+
+    // A table write while LOAD = 0 and the stream pauses is refused and writes nothing
+    clear_counters();
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats);
+      begin
+        wait (source_sent >= beats / 2);
+        source_hold = 1'b1;
+        wait (source_holding);
+        wait_idle("cache_a: IDLE in a pause");
+        put_wdata(overflow_write[127:0]);
+        u_apb.write(A_TBL_INDEX, 32'(overflow_write[138:128]));
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write with CTRL.LOAD = 0 in a pause of the stream");
+        source_hold = 1'b0;
+      end
+    join
+    finish_case("cache_a", beats, records);
+
+    load_case("cache_b");
+    for (int i = 0; i < beats; i++) begin
+      if (raster[i] !== cache_a_raster[i]) fail("cache_b raster differs from cache_a");
+    end
+    if (beats != cache_a_beats) fail("cache_b raster differs from cache_a in length");
+    set_load(1'b1);
+    for (int i = 0; i < table_writes; i++) begin
+      entry = int'(table_lines[i][138:128]);
+      if (entry != 1044) begin
+        fail($sformatf("cache_b writes entry %0d; only overflow entry 1044 was expected", entry));
+      end
+      table_write(entry, table_lines[i][127:0], error);
+      if (error) fail("overflow entry 1044 write returned pslverr");
+    end
+    set_load(1'b0);
+    run_case("cache_b", 1, 1'b1);
+  endtask
+
+  // Memory BIST from idle, during traffic, and stopped by trst_n
+  task automatic test_bist();
+    bit done;
+    logic [24:0] fails;
+    logic [24:0] expected_fails;
+    int fail_macro;
+    int clk_cycles;
+    int low;
+    int high;
+    int middle;
+    int best;
+    int cut;
+    int drained_beats;
+    int count;
+    logic [63:0] value;
+
+    // Name the faulty macro by its number in MBIST_STATUS, since the fault path is the model's
+    if (!$value$plusargs("fail_macro=%d", fail_macro)) begin
+      fail_macro = -1;
+      if ($test$plusargs("mem_fault=")) begin
+        fail("+mem_fault is given without +fail_macro, so the fail bit cannot be checked");
+      end
+    end
+    expected_fails = fail_macro >= 0 ? 25'(1) << fail_macro : 25'h0;
+
+    check_tap("after trst_n");
+    load_case("bist");
+    load_table();
+    sink_mode = 0;
+    source_mode = 0;
+    run_case("bist before BIST", 0, 1'b1);
+
+    // From an idle block whose clock gates have closed
+    repeat (400) @(posedge clk);
+    $display("%t bist: from idle, macro %0d faulty", $realtime, fail_macro);
+    fork
+      bist_pass(tck_for(BIST_LIMIT), done, fails, clk_cycles);
+      begin
+        wait_pclk(50);
+        check_status(32'h02, 32'h02, "BIST set while MBIST_RUN is current");
+        u_apb.write(A_TBL_INDEX, 32'd9);
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_READ, "table read during BIST");
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write during BIST");
+        u_apb.read_check(A_UNKNOWN, case_counts[2], '1, "UNKNOWN_COUNT during BIST");
+        u_apb.write(A_CTRL, 32'h1);
+        wait_pclk(20);
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_READ, "table read during BIST with CTRL.LOAD = 1");
+        u_apb.expect_error(1'b1, A_TBL_CMD, CMD_WRITE, "table write during BIST with CTRL.LOAD = 1");
+        u_apb.write(A_CTRL, 32'h0);
+      end
+    join
+    if (!done) fail($sformatf("MBIST_STATUS done is 0 after %0d cycles", clk_cycles));
+    if (fails !== expected_fails) begin
+      fail($sformatf("MBIST_STATUS fail bits %07h, expected %07h", fails, expected_fails));
+    end
+    wait_pclk(8);
+    check_status(32'h0e, 32'h0c, "after BIST (RELOAD and RESYNC set, BIST clear)");
+    u_apb.write(A_STATUS, 32'h4);
+    check_status(32'h04, 32'h00, "RELOAD after writing 1");
+
+    // Shortest run that reports done, to one tck cycle
+    low = 0;
+    high = tck_for(BIST_LIMIT);
+    best = clk_cycles;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      bist_pass(middle, done, fails, clk_cycles);
+      if (done) begin
+        high = middle;
+        best = clk_cycles;
+        if (fails !== expected_fails) fail($sformatf("MBIST_STATUS fail bits %07h, expected %07h", fails, expected_fails));
+      end else begin
+        low = middle;
+      end
+    end
+    $display("FIGURE bist_cycles %0d", best);
+    $display("%t bist: done within %0d clk cycles, not done after %0d tck cycles", $realtime, best, low);
+    if (best > BIST_LIMIT) fail($sformatf("BIST takes %0d cycles, above %0d", best, BIST_LIMIT));
+
+    // During traffic: the stream drains first, and beats after BIST wait for a frame start
+    load_table();
+    u_apb.write(A_STATUS, 32'h4);
+    clear_counters();
+    expect_records(records, 0);
+    source_mode = 2;
+    fork
+      send_beats(0, beats);
+      begin
+        wait (source_sent >= 3);
+        u_tap.shift_ir(IR_MBIST_RUN, 1'b1);
+        $display("%t bist: during traffic, %0d beats sent", $realtime, source_sent);
+        poll_status(S_BIST, 1'b1, 10, "BIST after MBIST_RUN");
+        wait_pclk(2);
+        stream_stopped_by = "BIST";
+        u_tap.go_idle(tck_for(BIST_LIMIT));
+        check_status(32'h03, 32'h03, "during BIST started in traffic (BIST and IDLE set)");
+        drained_beats = source_sent;
+        stream_stopped_by = "";
+        source_stop = 1'b1;
+        u_tap.shift_ir(IR_MBIST_STATUS, 1'b0);
+        u_tap.shift_dr(MBIST_STATUS_BITS, 64'h0, value, 1'b1);
+        if (value[0] !== 1'b1) fail("MBIST_STATUS done is 0 after BIST during traffic");
+        if (value[25:1] !== expected_fails) fail($sformatf("MBIST_STATUS fail bits %07h during traffic", value[25:1]));
+      end
+    join
+    source_stop = 1'b0;
+    source_mode = 0;
+    if (drained_beats >= beats || drained_beats < 4) begin
+      fail($sformatf("bench: BIST did not cut the stream (%0d of %0d beats before it)", drained_beats, beats));
+    end else if (raster[drained_beats][65]) begin
+      fail("bench: the beat held during BIST starts a frame, so RESYNC cannot be checked");
+    end
+    count = records_before(drained_beats);
+    $display("%t bist: %0d beats went in before BIST, %0d records expected", $realtime, drained_beats, count);
+    finish_case("bist cut by BIST", drained_beats, count);
+    check_status(32'h0c, 32'h0c, "after BIST during traffic (RELOAD and RESYNC set)");
+    u_apb.write(A_STATUS, 32'h4);
+
+    // trst_n stops a running BIST and RELOAD stays set
+    u_tap.shift_ir(IR_MBIST_RUN, 1'b1);
+    u_tap.go_idle(20);
+    check_status(32'h02, 32'h02, "BIST before trst_n");
+    pulse_trst_n(RST_TCK_CYCLES);
+    wait_pclk(10);
+    check_status(32'h06, 32'h04, "after trst_n stopped BIST (RELOAD set, BIST clear)");
+    u_tap.check_idcode("after trst_n stopped BIST");
+    u_tap.shift_ir(IR_MBIST_STATUS, 1'b1);
+    u_tap.shift_dr(MBIST_STATUS_BITS, 64'h0, value, 1'b1);
+    if (value[0] !== 1'b0) fail("MBIST_STATUS done is 1 after trst_n stopped BIST");
+
+    // Beats without a frame start are discarded, then a whole pass
+    load_table();
+    u_apb.write(A_STATUS, 32'h4);
+    check_status(32'h0c, 32'h08, "RESYNC still set, RELOAD cleared");
+    clear_counters();
+    expect_records(0, 0);
+    send_beats(2, 5);
+    wait_idle("bist: IDLE after discarded beats");
+    check_counters(0, 0, "after discarded beats");
+    check_status(32'h08, 32'h08, "RESYNC after beats without a frame start");
+    sb_active = 1'b0;
+    run_case("bist after BIST", 0, 1'b0);
+    check_status(32'h08, 32'h00, "RESYNC after a frame start");
+
+    // rst_n clears the fail bits; the table survives it
+    pulse_rst_n(RST_CLK_CYCLES);
+    u_tap.shift_ir(IR_MBIST_STATUS, 1'b1);
+    u_tap.shift_dr(MBIST_STATUS_BITS, 64'h0, value, 1'b1);
+    if (value[25:1] !== 25'h0) fail($sformatf("MBIST_STATUS fail bits %07h after rst_n", value[25:1]));
+    poll_status(S_CORE_RESET, 1'b0, 20, "CORE_RESET after rst_n");
+    run_case("bist after rst_n", 0, 1'b1);
+  endtask
+
+  // A short burst, then a long stall for the idle power window
+  task automatic test_idle();
+    longint seen;
+    load_case("idle");
+    load_table();
+    sink_mode = 0;
+    source_mode = 0;
+    run_case("idle burst", 0, 1'b1);
+    repeat (200) @(posedge clk);
+    seen = records_seen;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    repeat (4000) @(posedge clk);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (records_seen != seen) fail("records appeared while the stream was stalled");
+    check_status(32'h21, 32'h01, "IDLE while the stream is stalled");
+    check_counters(case_counts[2], case_counts[3], "after the idle stretch");
+  endtask
+
+  // Each reset alone, all together, and rst_n in every cycle of a core access
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [63:0] value;
+    bit error;
+    bit aborted;
+    int span;
+    realtime start;
+
+    check_tap("after trst_n");
+    load_case("resets");
+    load_table();
+    sink_mode = 1;
+    source_mode = 1;
+    run_case("resets", 0, 1'b1);
+
+    // rst_n alone, during traffic and a core register read
+    $display("%t resets: rst_n during traffic", $realtime);
+    clear_counters();
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats);
+      begin
+        wait (source_sent >= 2);
+        fork
+          u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+          begin
+            wait_pclk(2);
+            @(negedge clk);
+            rst_n = 1'b0;
+          end
+        join
+        if (aborted) fail("UNKNOWN_COUNT read cut by rst_n got no response");
+        poll_status(S_CORE_RESET, 1'b1, 10, "CORE_RESET while rst_n is low");
+        u_apb.expect_error(1'b0, A_UNKNOWN, 32'h0, "UNKNOWN_COUNT read while rst_n is low");
+        u_apb.expect_error(1'b1, A_HOPLIMIT, 32'h0, "HOPLIMIT_COUNT write while rst_n is low");
+        u_apb.read_check(A_ID, BLOCK_ID, '1, "ID while rst_n is low");
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    after_core_reset("rst_n during traffic");
+
+    // presetn alone, during traffic and a core register read
+    $display("%t resets: presetn during traffic", $realtime);
+    clear_counters();
+    u_apb.write(A_TBL_INDEX, 32'h0001_0123);
+    u_apb.write(A_TBL_WDATA0 + 12'h8, 32'h5555_aaaa);
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats);
+      begin
+        wait (source_sent >= 2);
+        fork
+          u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+          begin
+            wait_pclk(3);
+            pulse_presetn(RST_PCLK_CYCLES);
+            u_apb.allow_waits = 1'b1;
+            u_apb.transfer(1'b0, A_HOPLIMIT, 32'h0, data, error, aborted, 1'b1);
+            if (error || aborted || data !== 32'h0) begin
+              fail($sformatf("HOPLIMIT_COUNT read in the first cycle after presetn: %08h%s%s", data,
+                             error ? " pslverr" : "", aborted ? " no response" : ""));
+            end
+            u_apb.allow_waits = 1'b0;
+          end
+        join
+      end
+    join
+    finish_case("resets after presetn", beats, records);
+    u_apb.read_check(A_CTRL, 32'h0, 32'h1, "CTRL after presetn");
+    u_apb.read_check(A_TBL_INDEX, 32'h0, 32'h0003_07ff, "TBL_INDEX after presetn");
+    u_apb.read_check(A_TBL_WDATA0 + 12'h8, 32'h0, '1, "TBL_WDATA2 after presetn");
+    u_apb.read_check(A_TBL_RDATA0, 32'h0, '1, "TBL_RDATA0 after presetn");
+
+    // trst_n alone, during traffic, a TAP shift and an APB read
+    $display("%t resets: trst_n during traffic", $realtime);
+    clear_counters();
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats);
+      u_tap.shift_dr(40, 64'h0, value, 1'b1);
+      begin
+        repeat (12) @(posedge tck);
+        pulse_trst_n(RST_TCK_CYCLES);
+        u_tap.check_idcode("in the first cycle after trst_n");
+      end
+      begin
+        repeat (11) @(posedge tck);
+        u_apb.read_check(A_ID, BLOCK_ID, '1, "ID during trst_n");
+        u_apb.read_check(A_UNKNOWN, 32'h0, 32'h0, "UNKNOWN_COUNT during trst_n");
+      end
+    join
+    finish_case("resets after trst_n", beats, records);
+
+    // All resets together at their minimum lengths from a random state
+    for (int round = 0; round < 3; round++) begin
+      $display("%t resets: all together, round %0d", $realtime, round);
+      clear_counters();
+      expect_records(records, 0);
+      fork
+        send_beats(0, beats);
+        u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+        u_tap.shift_dr(64, 64'h0, value, 1'b0);
+        begin
+          #(real'(random_range(0, 300000)) / 1000.0);
+          wdata_known = 1'b0;
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          trst_n = 1'b0;
+          fork
+            begin
+              repeat (RST_CLK_CYCLES) @(negedge clk);
+              rst_n = 1'b1;
+            end
+            begin
+              repeat (RST_PCLK_CYCLES) @(negedge pclk);
+              presetn = 1'b1;
+            end
+            begin
+              repeat (RST_TCK_CYCLES) @(negedge tck);
+              trst_n = 1'b1;
+              u_tap.tms = 1'b0;
+            end
+          join
+        end
+      join
+      after_core_reset($sformatf("resets together, round %0d", round), round == 2);
+      u_tap.check_idcode("after all resets");
+    end
+
+    // rst_n in each clk cycle of a core register read
+    set_case_counter();
+    start = $realtime;
+    u_apb.read(A_UNKNOWN, data);
+    span = int'(($realtime - start) / period_ns) + 12;
+    $display("%t resets: rst_n in each of %0d cycles of a core register read", $realtime, span);
+    for (int offset = 0; offset < span; offset++) begin
+      fork
+        u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+        begin
+          @(negedge pclk);
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (RST_CLK_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("core read cut by rst_n at cycle %0d got no response", offset));
+      end else if (!error && data !== case_counts[2]) begin
+        fail($sformatf("core read cut by rst_n at cycle %0d returned %08h without pslverr; %08h or pslverr expected",
+                       offset, data, case_counts[2]));
+      end
+      if (offset % 8 == 7 || offset == span - 1) begin
+        after_core_reset($sformatf("rst_n at cycle %0d of a core read", offset));
+      end else begin
+        poll_status(S_CORE_RESET, 1'b0, 40, "CORE_RESET cleared");
+        u_apb.read_check(A_UNKNOWN, 32'h0, '1, "UNKNOWN_COUNT after rst_n");
+        set_case_counter();
+      end
+    end
+  endtask
+
+  // After rst_n: traffic and an access in the first cycle, then the short case in full
+  task automatic after_core_reset(input string what, input bit discard_first = 1'b0);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    if (rst_n !== 1'b1) wait (rst_n === 1'b1);
+    if (discard_first) begin
+      expect_records(0, 0);
+      send_beats(1, 3, 1'b1);
+      wait_idle({what, ": IDLE after beats without a frame start"});
+      check_status(32'h08, 32'h08, "RESYNC after rst_n and beats without a frame start");
+      check_counters(0, 0, {what, ": after beats without a frame start"});
+    end
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats, !discard_first);
+      begin
+        u_apb.allow_waits = 1'b1;
+        u_apb.access(1'b0, A_STATUS, 32'h0, data, error, aborted);
+        if (error || aborted) fail({what, ": STATUS read in the first cycle after the reset failed"});
+        u_apb.allow_waits = 1'b0;
+      end
+    join
+    finish_case({what, ": resets case after the reset"}, beats, records);
+  endtask
+
+  // Make UNKNOWN_COUNT equal the case's count by sending the case
+  task automatic set_case_counter();
+    clear_counters();
+    run_case("resets", 0, 1'b0);
+  endtask
+
+  // Main
+
+  initial begin
+    int seed;
+    realtime limit_ns;
+    errors = 0;
+    finishing = 1'b0;
+    started = 1'b0;
+    rst_sampled_low = 1'b0;
+    m_shown_before = 1'b0;
+    m_taken_before = 1'b0;
+    m_waiting_before = 1'b0;
+    m_data_before = '0;
+    m_valid_edge = 0;
+    frames_since_reset = 0;
+    records_seen = 0;
+    cycle = 0;
+    sb_active = 1'b0;
+    sb_index = 0;
+    sb_limit = 0;
+    frame_shift = 0;
+    latency_limit_on = 1'b0;
+    latency_low = 1 << 30;
+    latency_high = 0;
+    eligible_high = 0;
+    eligible_count = 0;
+    exact_count = 0;
+    source_mode = 0;
+    source_sent = 0;
+    source_stop = 1'b0;
+    source_hold = 1'b0;
+    source_holding = 1'b0;
+    source_aborted = 1'b0;
+    sink_mode = 0;
+    sink_count = 0;
+    stream_stopped_by = "";
+    wdata_known = 1'b0;
+    foreach (wdata_shadow[i]) wdata_shadow[i] = '0;
+    foreach (table_image[i]) table_image[i] = '0;
+    foreach (table_image_known[i]) table_image_known[i] = 1'b0;
+    foreach (accept_edge[i]) accept_edge[i] = 0;
+    foreach (beat_accepted[i]) beat_accepted[i] = 1'b0;
+    beats = 0;
+    table_writes = 0;
+    records = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    m_axis_tready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    idle_source();
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9e37_79b9 ^ seed;
+    period_ns = clock_period();
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("%t bench: test %s, clk period %0.4f ns, seed %0d", $realtime, test_name, period_ns, seed);
+
+    // Watchdog
+    limit_ns = 3.0e6;
+    fork
+      begin
+        #(limit_ns);
+        fatal($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit_ns));
+      end
+    join_none
+
+    reset_all();
+    check_registers();
+    if (test_name != "bist" && test_name != "resets") begin
+      check_tap("after trst_n");
+    end
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "bist": test_bist();
+      "table": test_table();
+      "conflicts": test_conflicts();
+      "frames": test_frames();
+      "idle": test_idle();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge clk);
+    $display("%t bench: %0d records, %0d APB accesses, longest APB wait %0d cycles", $realtime, records_seen,
+             u_apb.accesses, u_apb.longest_wait);
+    stop_bench();
+  end
+
+endmodule
