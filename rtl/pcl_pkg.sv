@@ -21,6 +21,9 @@ package pcl_pkg;
   localparam int BANK_QUEUE_DEPTH = 4;
   localparam int WALKS = 8;
   localparam int CACHE_ENTRIES = 4;
+  localparam int SLOT_BITS = $clog2(ROB_GROUPS);
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int WORD_BITS = $clog2(BANK_WORDS);
 
   // Table entry fields
   localparam int ENTRY_BITS = 128;
@@ -40,6 +43,20 @@ package pcl_pkg;
   localparam int R_FOUND_BIT = 35;
   localparam int R_LIMIT_BIT = 36;
   localparam int RESULT_BITS = 37;
+
+  // Lookup outcome inside the partition: a result without its orientation
+  localparam int O_INDEX_LSB = 0;
+  localparam int O_CLASS_LSB = 11;
+  localparam int O_SENS_LSB = 27;
+  localparam int O_CHAIN_BIT = 31;
+  localparam int O_FOUND_BIT = 32;
+  localparam int O_LIMIT_BIT = 33;
+  localparam int OUTCOME_BITS = 34;
+
+  // A waiting walk keeps its next pointer and hop count in the class field
+  localparam int O_WALK_PTR_LSB = 11;
+  localparam int O_WALK_HOPS_LSB = 20;
+  localparam int HOP_BITS = 4;
 
   // Record fields on m_axis_tdata
   localparam int REC_X_LSB = 0;

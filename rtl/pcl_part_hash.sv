@@ -1,0 +1,16 @@
+// Home index of a key
+
+module pcl_part_hash
+  import pcl_pkg::*;
+(
+  input  logic [63:0] key,
+  output logic [9:0]  home
+);
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      home[i] = ^(key & HASH_MASK[i]);
+    end
+  end
+
+endmodule
