@@ -9,7 +9,7 @@ module pcl_part_hash
 
   always_comb begin
     for (int i = 0; i < 10; i++) begin
-      home[i] = ^(key & HASH_MASK[i]);
+      home[i] = ^(key & HASH_MASK[64*i +: 64]);
     end
   end
 

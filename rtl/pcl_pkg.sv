@@ -71,18 +71,18 @@ package pcl_pkg;
   // Memory BIST fail vector
   localparam int MACROS = 25;
 
-  // Key hash: bit i of the home index is the parity of key & HASH_MASK[i]
-  localparam logic [63:0] HASH_MASK [10] = '{
-    64'h370a0745847ae8af,
-    64'h851cd0e77a3806d6,
-    64'h26efe80b8ba901b9,
-    64'hd862699e18758a1d,
-    64'h9b05b220fd7c52ab,
-    64'hb2c809253b1c7ee9,
-    64'hd730e1a517e329cd,
-    64'h195cbe97cd5ce40e,
+  // Key hash: bit i of the home index is the parity of key & mask i, mask 9 first
+  localparam logic [639:0] HASH_MASK = {
+    64'hbbaf335a1e22649c,
     64'heee884502ce5ec62,
-    64'hbbaf335a1e22649c
+    64'h195cbe97cd5ce40e,
+    64'hd730e1a517e329cd,
+    64'hb2c809253b1c7ee9,
+    64'h9b05b220fd7c52ab,
+    64'hd862699e18758a1d,
+    64'h26efe80b8ba901b9,
+    64'h851cd0e77a3806d6,
+    64'h370a0745847ae8af
   };
 
   // TAP
