@@ -24,6 +24,14 @@ sdc = ["constraints/pcl_part.sdc"]
 name = "bist"
 sdc = ["constraints/pcl_part.sdc"]
 
+# Partition ports: 60% of the period to the top, 40% to the partition
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

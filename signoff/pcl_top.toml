@@ -36,7 +36,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "pcl_part"
 lef = "build/pcl_part/pcl_part.lef"
 gds = "build/pcl_part/6_final.gds"
-lib = { slow = "build/pcl_part/pcl_part_slow.lib", fast = "build/pcl_part/pcl_part_fast.lib", typical = "build/pcl_part/pcl_part_typical.lib" }
+lib = { slow = "build/pcl_part/pcl_part_SS.lib", typical = "build/pcl_part/pcl_part_TT.lib", fast = "build/pcl_part/pcl_part_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,18 @@
+# Abstract views of a placed block, one corner a session
+
+source flow/lib/common.tcl
+set corner $::env(CORNER)
+open_stage 3_place $corner
+
+# Time the views from constraints without input drivers, with the test pins free so that the
+# scan arcs are kept
+set ::env(PCL_ABSTRACT) 1
+read_constraints func
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner_tag($corner) $block_dir/${design}_$corner_tag($corner).lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $block_dir/$design.lef
+}
+puts "flow: wrote the $corner views of $design"

@@ -1,0 +1,22 @@
+# Placed layout picture
+
+source flow/lib/common.tcl
+read_db $block_dir/3_place.odb
+
+# Show cells, macros and pins, without the supply straps
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -resolution 0.125 [file normalize $::env(PICTURE)]
+puts "flow: wrote $::env(PICTURE)"

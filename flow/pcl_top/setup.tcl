@@ -1,0 +1,53 @@
+# Top-level settings
+
+set design pcl_top
+set vts {L R SL}
+set macros {fakeram_256x128 fakeregfile_64x64}
+set blackboxes {pcl_part}
+set hardened {pcl_part}
+
+# Synthesis
+# Logic is mapped without SLVT, which stays for repair to use on the paths that need it, so that the
+# share of SLVT cells stays under its limit.
+set synth_vts {L R}
+set clock_period 941
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set clock_gate_min_flops 8
+
+# Scan
+# The TAP's registers hold the test mode and stay out of the chains.
+set scan_exclude {u_tap/*}
+
+# Floorplan
+# The die is 1.4:1. Partitions stand two by two either side of the spine, stacked with one channel
+# between each pair, and the spine takes the width that remains.
+set die_aspect 1.4
+set channel 12.0
+set edge_margin 0.54
+set min_spine 50.0
+set macro_halo {1.0 1.08}
+set partition_halo {1.08 1.08}
+set line_gap 1.08
+set former_width 14.0
+set overflow_gap 30.0
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5 M7}
+
+# Ports by edge, in order along the edge
+set raster_ports {s_axis_tvalid s_axis_tready s_axis_tuser s_axis_tlast s_axis_tdata*}
+set result_ports {m_axis_tvalid m_axis_tready m_axis_tdata*}
+set south_ports {
+  scan_in* paddr* psel penable pwrite pwdata* pclk presetn clk rst_n scan_en
+  tck trst_n tms tdi tdo tdo_en prdata* pready pslverr scan_out*
+}
+
+# Power grid
+set strap_pitch 5.4
+set upper_pitch 10.8
+set bump_pitch 50.0
+set bump_pad 20.0
+
+# Placement
+set place_density 0.45
+# Setup repair at placement only sizes and swaps cells on the worst path; buffering waits for the tree
+set place_repair_timing {-sequence sizeup,swap,vt_swap -repair_tns 0 -skip_last_gasp -max_passes 200}

@@ -1,0 +1,118 @@
+# Physical flow, synthesis to placement
+
+NUM_CORES ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_MODES := func shift capture bist
+FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
+
+.PHONY: part-synth part-floorplan part-place part-timing part-abstract \
+        top-synth top-floorplan top-place top-timing \
+        flow-place pictures check-floorplan flow-force
+
+# A stage reruns when the content of its inputs changes. Each stage has an .inputs file that holds the
+# hashes of its inputs and is rewritten only when one of them differs, so that file dates alone never
+# start a run.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+# Run one stage of a block: $(call run_stage,block,tool command,log name). A constraint that matches
+# nothing, an unconstrained endpoint or an unconnected supply fails the stage.
+FLOW_FAULTS := STA-03[0-9][0-9]\] .* not found|unconstrained endpoint|Unconnected|not connected to net
+define run_stage
+	@echo "flow: $(1) $(3) started $$(date +%T)"
+	@BLOCK=$(1) BLOCK_DIR=build/$(1) NUM_CORES=$(NUM_CORES) $(2) > build/$(1)/$(3).log 2>&1 \
+	  || { tail -20 build/$(1)/$(3).log; rm -f $@; echo "flow: $(1) $(3) failed, see build/$(1)/$(3).log"; exit 1; }
+	@if grep -E '$(FLOW_FAULTS)' build/$(1)/$(3).log; then \
+	  rm -f $@; echo "flow: $(1) $(3) failed on the lines above"; exit 1; fi
+	@echo "flow: $(1) $(3) done $$(date +%T)"
+endef
+
+# Stages of one block: $(call block_stages,block,extra floorplan inputs)
+define block_stages
+build/$(1)/synth.inputs: $(FLOW_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl flow-force
+	$$(hash_inputs)
+
+build/$(1)/synth.v: build/$(1)/synth.inputs
+	$$(call run_stage,$(1),$(YOSYS) -c flow/lib/synth.tcl,synth)
+
+build/$(1)/2_floorplan.inputs: build/$(1)/synth.v $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/lib/pins.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/power.tcl $(2) flow-force
+	$$(hash_inputs)
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.inputs
+	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/floorplan.tcl,2_floorplan)
+
+build/$(1)/3_1_global.inputs: build/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/lib/place_global.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).sdc flow-force
+	$$(hash_inputs)
+
+build/$(1)/3_1_global.odb: build/$(1)/3_1_global.inputs
+	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/place_global.tcl,3_1_global)
+
+build/$(1)/3_place.inputs: build/$(1)/3_1_global.odb $(FLOW_COMMON) flow/lib/place_detail.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).sdc flow-force
+	$$(hash_inputs)
+
+build/$(1)/3_place.odb: build/$(1)/3_place.inputs
+	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/place_detail.tcl,3_place)
+
+build/$(1)/3_place.timing.inputs: build/$(1)/3_place.odb $(FLOW_COMMON) flow/lib/timing.tcl \
+    constraints/$(1).sdc flow-force
+	$$(hash_inputs)
+
+build/$(1)/3_place.timing.txt: build/$(1)/3_place.timing.inputs
+	@for mode in $(FLOW_MODES); do \
+	  echo "flow: $(1) timing in $$$$mode"; \
+	  BLOCK=$(1) BLOCK_DIR=build/$(1) NUM_CORES=$(NUM_CORES) STAGE=3_place MODE=$$$$mode \
+	    $(OPENROAD) -no_init -exit flow/lib/timing.tcl > build/$(1)/3_place.$$$$mode.log 2>&1 \
+	    || { tail -20 build/$(1)/3_place.$$$$mode.log; exit 1; }; \
+	done
+	@cat $$(foreach mode,$(FLOW_MODES),build/$(1)/3_place.$$(mode).timing.txt) > $$@
+	@cat $$@
+endef
+
+PART_VIEWS := build/pcl_part/pcl_part.lef build/pcl_part/pcl_part_SS.lib build/pcl_part/pcl_part_TT.lib \
+    build/pcl_part/pcl_part_FF.lib
+
+$(eval $(call block_stages,pcl_part,))
+$(eval $(call block_stages,pcl_top,$(PART_VIEWS)))
+
+# Partition views for the top, one corner a session
+build/pcl_part/abstract.inputs: build/pcl_part/3_place.odb $(FLOW_COMMON) flow/lib/abstract.tcl \
+    constraints/pcl_part.sdc flow-force
+	$(hash_inputs)
+
+$(PART_VIEWS) &: build/pcl_part/abstract.inputs
+	$(call run_stage,pcl_part,CORNER=slow $(OPENROAD) -no_init -exit flow/lib/abstract.tcl,abstract_SS)
+	$(call run_stage,pcl_part,CORNER=typical $(OPENROAD) -no_init -exit flow/lib/abstract.tcl,abstract_TT)
+	$(call run_stage,pcl_part,CORNER=fast $(OPENROAD) -no_init -exit flow/lib/abstract.tcl,abstract_FF)
+
+part-synth: build/pcl_part/synth.v
+part-floorplan: build/pcl_part/2_floorplan.odb
+part-place: build/pcl_part/3_place.odb
+part-timing: build/pcl_part/3_place.timing.txt
+part-abstract: $(PART_VIEWS)
+top-synth: build/pcl_top/synth.v
+top-floorplan: build/pcl_top/2_floorplan.odb
+top-place: build/pcl_top/3_place.odb
+top-timing: build/pcl_top/3_place.timing.txt
+flow-place: part-place top-place
+
+# Placed layout pictures
+build/flow/%.png: build/%/3_place.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,$*,QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/picture.tcl,picture)
+
+pictures: build/flow/pcl_part.png build/flow/pcl_top.png
+
+# Floorplan and scan targets of the placed blocks
+check-floorplan: build/pcl_part/3_place.odb build/pcl_top/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py pcl_part build/pcl_part/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py pcl_top build/pcl_top/3_place.odb
+
+flow-force:
