@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := pcl_part pcl_top
 
-.PHONY: all test ci lint pytest cases-check bench early model signoff clean
+.PHONY: all test ci ci-python ci-flow pytest cases-check bench early early-pcl_part early-pcl_top check-global-pcl_part model signoff clean
 
 all: test
 
@@ -14,24 +14,42 @@ all: test
 
 # Quick checks of the sources
 pytest:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# RTL bench through sign-off, one output folder a level
-bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
-	done
+# RTL bench and mutants through sign-off, one output folder a level
+SIGNOFF_JOBS ?= 4
 
-# Constraints of every level before routing
-early:
-	$(SIGNOFF) run signoff/pcl_part.toml --early build/pcl_part/3_place.odb --out build/signoff/pcl_part.early
-	$(SIGNOFF) run signoff/pcl_top.toml --early build/pcl_top/synth.v --out build/signoff/pcl_top.early
+signoff-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*.bench
 
-# The test command that CI runs
-ci: pytest cases-check bench
+signoff-mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.mutants
+
+bench: signoff-bench-pcl_part signoff-bench-pcl_top
+
+# Constraints of every level before routing: the partition as placed globally, the top as synthesized
+early-pcl_part: build/pcl_part/3_1_global.odb
+	$(SIGNOFF) run signoff/pcl_part.toml --early build/pcl_part/3_1_global.odb -j $(SIGNOFF_JOBS) --out build/signoff/pcl_part.early
+
+early-pcl_top: build/pcl_top/synth.v
+	$(SIGNOFF) run signoff/pcl_top.toml --early build/pcl_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/pcl_top.early
+
+early: early-pcl_part early-pcl_top
+
+# Partition flow through global placement, held to the floorplan and scan targets
+check-global-pcl_part: build/pcl_part/3_1_global.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py pcl_part build/pcl_part/3_1_global.odb
+
+ci-flow: check-global-pcl_part early
+
+ci-python: pytest cases-check
+
+# The test command that CI runs; the three groups run side by side
+ci:
+	$(MAKE) -j 3 ci-python signoff-mutants-pcl_part signoff-mutants-pcl_top ci-flow
 
 clean:
 	rm -rf build/*

@@ -116,3 +116,8 @@ check-floorplan: build/pcl_part/3_place.odb build/pcl_top/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py pcl_top build/pcl_top/3_place.odb
 
 flow-force:
+
+# Small picture of the placed top for the README
+build/flow/pcl_top_small.png: build/pcl_top/3_place.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,pcl_top,QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/picture.tcl,picture_small)

@@ -18,5 +18,9 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -resolution 0.125 [file normalize $::env(PICTURE)]
+set resolution 0.125
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution [file normalize $::env(PICTURE)]
 puts "flow: wrote $::env(PICTURE)"

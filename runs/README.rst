@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run that reached the stage named, at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup
+uncertainty, in the ``func`` mode unless said. Placed figures use estimated wires and ideal clocks,
+and everything that passes through an SRAM rests on its typical-only model, so they are estimates.
+Hold is not meaningful before the clock tree. Overflow and DRC are not reached before routing (n/r).
+Area is the standard-cell area without macros. The record of each run is the ``.rst`` file named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - pcl_part
+     - synthesis, LANES 2 and 3
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 6,631 (LANES 2)
+     - `lanes_1.rst <lanes_1.rst>`_
+   * - pcl_part
+     - global placement, first netlist
+     - -448.4
+     - -613,868
+     - 13.9
+     - n/r
+     - n/r
+     - 6,631
+     - `pcl_part_place_1.rst <pcl_part_place_1.rst>`_
+   * - pcl_part
+     - detailed placement, first netlist
+     - -302.9
+     - -421,140
+     - 13.7
+     - n/r
+     - n/r
+     - 6,631
+     - `pcl_part_place_1.rst <pcl_part_place_1.rst>`_
+   * - pcl_part
+     - detailed placement, placed netlist
+     - -1.0
+     - -1.7
+     - 12.4
+     - n/r
+     - n/r
+     - 6,653
+     - `pcl_part_place_1.rst <pcl_part_place_1.rst>`_
+   * - pcl_top
+     - detailed placement, ``scan_en`` at 30%
+     - -114.1
+     - -6,250
+     - 40.6
+     - n/r
+     - n/r
+     - n/m
+     - `pcl_top_place_1.rst <pcl_top_place_1.rst>`_
+   * - pcl_top
+     - detailed placement, latest netlist
+     - +48.2
+     - 0
+     - 40.6 (shift -81.6)
+     - n/r
+     - n/r
+     - n/m
+     - `pcl_top_place_1.rst <pcl_top_place_1.rst>`_
+
+n/m: not measured in that run.
