@@ -632,14 +632,14 @@ flip-flops, in both directions. The TAP registers are not scanned, since they ho
    * - Chain length
      - Value
    * - partition segment, partition flip-flops / 8
-     - to be measured at first synthesis
+     - 910 or 911 (7,286 scan flip-flops at first placement)
    * - top segment, top flip-flops / 32
-     - to be measured at first synthesis
+     - 114 or 115 (3,675 scan flip-flops, the TAP's 52 aside)
    * - chain, sum of the two
-     - to be measured at first synthesis
+     - 1,024 to 1,026
 
 Segments within a level differ by one flip-flop at most, so chains differ by two. This is within 3% for any chain
-longer than 67 flip-flops, and a chain holds several hundred.
+longer than 67 flip-flops, and a chain holds about 1,025.
 
 TAP
 ~~~
@@ -749,27 +749,28 @@ repair add 8% to 24% of cell area in ASAP7.
      - Implementation
    * - flip-flops
      - 2,800
-     - to be measured at first synthesis
+     - 7,286
    * - flip-flop area (``SDFHx1``, 0.3645 um2)
      - 1,020 um2
-     - to be measured at first synthesis
+     - 2,656 um2
    * - cell area, with the bank hold buffers
      - 2,500 um2
-     - to be measured at first synthesis
+     - 6,653 um2 (scan netlist)
    * - cell area after tree and repair (x 1.24)
      - 3,100 um2
-     - to be measured at first placement
+     - about 8,250 um2 (not yet built)
    * - macro area, 4 x 16.72 x 84
      - 5,620 um2
      - 5,620 um2
    * - core at 54%, (cells + macros) / 0.54
      - 16,100 um2, for example 140 x 115 um
-     - to be measured at first synthesis
+     - 24,620 um2, built as 175.0 x 140.7 um
 
 With partitions of 140 x 115 um, a spine of 50 um, a 12 um channel between the stacked partitions and 2 um at each
 die edge, the die is 2 x 115 + 12 + 4 = 246 um tall. At 1.4:1 it is 344 um wide, and 344 - 2 x 140 - 50 - 4 leaves
-5.2 um between each partition and the spine. If the measured partition is larger, you derive the die again in this
-order and keep each gap at most 12 um.
+5.2 um between each partition and the spine. The measured partition is larger, so the die is derived again in the same order
+from the placed partition of 177.7 x 141.8 um: 415.4 x 296.7 um at 1.400:1, with a spine of 58.9 um and
+channels of 11.85 um (first placement, recorded in the runs folder).
 
 .. list-table::
    :header-rows: 1
@@ -779,11 +780,11 @@ order and keep each gap at most 12 um.
    * - macro area, 7 x 8.36 x 28 + 2 x 16.72 x 84
      - 4,450 um2
    * - top flip-flops
-     - to be measured at first synthesis
+     - 3,727
    * - top cell area
-     - to be measured at first synthesis
+     - about 2,700 um2 (7,145 um2 with the macros)
    * - spine utilization, (cells + macros) / (50 x 246)
-     - to be measured at first synthesis
+     - 41% over a spine of 58.9 x 296.7 um
 
 
 Power grid and IR drop
