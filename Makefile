@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := pcl_part pcl_top
 
-.PHONY: all test ci ci-python ci-flow pytest cases-check bench early early-pcl_part early-pcl_top check-global-pcl_part model signoff clean
+.PHONY: all test ci ci-python ci-flow pytest cases-check bench early early-pcl_part early-pcl_top check-placed-pcl_part model signoff clean
 
 all: test
 
@@ -30,20 +30,21 @@ signoff-mutants-%:
 
 bench: signoff-bench-pcl_part signoff-bench-pcl_top
 
-# Constraints of every level before routing: the partition as placed globally, the top as synthesized
-early-pcl_part: build/pcl_part/3_1_global.odb
-	$(SIGNOFF) run signoff/pcl_part.toml --early build/pcl_part/3_1_global.odb -j $(SIGNOFF_JOBS) --out build/signoff/pcl_part.early
+# Constraints of every level before routing: the partition as placed, the top as synthesized
+early-pcl_part: build/pcl_part/3_place.odb
+	$(SIGNOFF) run signoff/pcl_part.toml --early build/pcl_part/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/pcl_part.early
 
 early-pcl_top: build/pcl_top/synth.v
 	$(SIGNOFF) run signoff/pcl_top.toml --early build/pcl_top/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/pcl_top.early
 
 early: early-pcl_part early-pcl_top
 
-# Partition flow through global placement, held to the floorplan and scan targets
-check-global-pcl_part: build/pcl_part/3_1_global.odb
-	$(OPENROAD) -python -exit scripts/check_floorplan.py pcl_part build/pcl_part/3_1_global.odb
+# Partition flow through global and detailed placement, held to the floorplan and scan targets; keep-outs
+# are kept only once detailed placement has legalized the cells
+check-placed-pcl_part: build/pcl_part/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py pcl_part build/pcl_part/3_place.odb
 
-ci-flow: check-global-pcl_part early
+ci-flow: check-placed-pcl_part early
 
 ci-python: pytest cases-check
 
