@@ -83,7 +83,8 @@
       "+test=conflicts",
       "+test=frames",
       "+test=idle",
-      "+test=resets"
+      "+test=resets",
+      "+test=bist_faults +mem_fault=u_macro +mem_fault_word=44 +mem_fault_bit=40 +mem_fault_value=0 +fail_mask=1ffffff"
     ]
   },
   "spec": "doc/specification.rst",

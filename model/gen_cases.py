@@ -532,8 +532,66 @@ def case_tablefull():
                 "keys valid at home, then 1 frame of 2 rows of 1 beat.")
 
 
+def queue_image(rng, height, width):
+    """Random pixels, with the lane pairs of one partition aimed at one bank with different keys in each beat."""
+    image = np.zeros((height, width), dtype=np.uint8)
+    padded = np.zeros((height + 7, width + 7), dtype=np.uint8)
+    focus = []
+
+    def key_home(x, y):
+        bits = padded[y:y + 8, x:x + 8].reshape(1, 64)
+        key, _ = model.canonical_bits(bits)
+        return int(key[0]), model.home_index(int(key[0]))
+
+    row_beats = width // model.BEAT_PIXELS
+    for y in range(height):
+        padded[y + 7, 7:] = rng.integers(0, 2, size=width, dtype=np.uint8)
+        for b in range(row_beats):
+            # Aim beat n at partition (n / 2) mod 4 and bank (n / 8) mod 4. The six pixels before a pair belong to
+            # other partitions' windows, so they are chosen together with the pair's own two.
+            beat = y * row_beats + b
+            part = beat // 2 % 4
+            bank = beat // 8 % 4
+            for group in range(model.GROUP):
+                x = b * model.BEAT_PIXELS + group * model.GROUP + model.LANES * part
+                low = max(x - 6, 0)
+                for choice in rng.permutation(1 << (x + 2 - low)):
+                    padded[y + 7, low + 7:x + 9] = [int(choice) >> i & 1 for i in range(x + 2 - low)]
+                    key_even, home_even = key_home(x, y)
+                    key_odd, home_odd = key_home(x + 1, y)
+                    if key_even != key_odd and model.bank(home_even) == bank and model.bank(home_odd) == bank:
+                        focus += [key_even, key_odd]
+                        break
+        image[y] = padded[y + 7, 7:]
+    return image, focus
+
+
+def case_queues():
+    rng = np.random.default_rng(8808)
+    image, focus = queue_image(rng, 8, 256)
+    beats = frame_beats(image)
+    counts = raster_keys(beats)
+    builder = TableBuilder(rng)
+    builder.add(model.BLANK_KEY, 0)
+    builder.add(model.SOLID_KEY, 0)
+
+    # Make every aimed key sensitive, so a window held wrongly in a stall shows in its record
+    for key in focus:
+        builder.add(key, int(rng.integers(1, 16)))
+    aimed = set(focus)
+    others = [key for key in counts if key not in aimed]
+    for n in rng.permutation(len(others))[:64]:
+        builder.add(others[int(n)], 0)
+    return Case("queues", beats, builder.writes(counts),
+                "1 frame of 8 rows of 4 beats of random pixels. In each pair of beats the lane pairs of one "
+                f"partition are aimed at one bank with different keys ({len(focus) // 2} of 256 pairs hit), over "
+                "every partition and bank, so the bank queues fill and hold the partition input. The aimed keys are "
+                "sensitive, at home or in a chain, and 64 other keys are found with sensitivity 0.")
+
+
 def all_cases():
     cases = [case_workload(), case_latency(), case_conflicts(), case_frames()]
+    cases.append(case_queues())
     cases += case_cache()
     cases.append(small_case("bist", 6606, [(3, 5), (2, 6)],
                             "2 frames of 5 rows of 3 beats and 6 rows of 2 beats, table a third full. Sent before "

@@ -44,12 +44,21 @@ package pcl_tb_pkg;
   localparam int BASE_LATENCY = 12;
   localparam int LATENCY_LIMIT = 14;
   localparam int BIST_LIMIT = 20000;
+  localparam int BIST_OPERATIONS = 256 * 10 * 2;
   localparam real THROUGHPUT_GOAL = 6.5;
+  localparam int ROW_WRAP = 65536;
+  localparam int FRAME_WRAP = 65536;
 
   // Reset lengths
   localparam int RST_CLK_CYCLES = 64;
   localparam int RST_PCLK_CYCLES = 4;
   localparam int RST_TCK_CYCLES = 2;
+
+  // Most core reads refused after rst_n; each takes two pclk cycles and CORE_RESET clears in about three
+  localparam int CORE_RESET_REFUSALS = 3;
+
+  // Start of the rst_n sweep in clk cycles before a core read, about four pclk cycles
+  localparam int RST_EARLY_CYCLES = 40;
 
   // Case file limits
   localparam int MAX_BEATS = 4096;

@@ -145,6 +145,66 @@ module pcl_tb_tap (
     end
   endtask
 
+  // Shift the instruction register from Run-Test/Idle through Pause-IR twice, with no shift before the first pause
+  task automatic shift_ir_paused(input logic [3:0] instruction);
+    logic unused;
+    logic [3:0] captured;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      step(i == 1 || i == 3, instruction[i], captured[i]);
+      if (i == 1) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
+    end
+    if (captured !== 4'b0001) begin
+      errors++;
+      $display("ERROR %t tap: Capture-IR shifted out %b through Pause-IR, expected 0001", $realtime, captured);
+    end
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Pass Capture-DR without a shift, then read IDCODE with a pause after 12 bits and one before Update-DR
+  task automatic check_idcode_paused(input string when);
+    logic unused;
+    logic [31:0] value;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 32; i++) begin
+      step(i == 11 || i == 31, 1'b0, value[i]);
+      if (i == 11) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
+    end
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    if (value !== IDCODE) begin
+      errors++;
+      $display("ERROR %t tap: IDCODE %s reads %08h through Pause-DR, expected %08h", $realtime, when, value, IDCODE);
+    end
+  endtask
+
   // Read IDCODE, which Test-Logic-Reset selects
   task automatic check_idcode(input string when);
     logic [63:0] value;

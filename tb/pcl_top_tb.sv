@@ -318,6 +318,7 @@ module pcl_top_tb;
   bit source_hold;
   bit source_holding;
   bit source_aborted;
+  bit source_no_frame_start;
 
   function automatic int extra_gap();
     if (source_mode == 1 && random_range(0, 99) < 25) begin
@@ -333,7 +334,7 @@ module pcl_top_tb;
     s_axis_tvalid = 1'b1;
     s_axis_tdata = raster[index][63:0];
     s_axis_tlast = raster[index][64];
-    s_axis_tuser = raster[index][65];
+    s_axis_tuser = raster[index][65] && !source_no_frame_start;
   endtask
 
   task automatic idle_source();
@@ -386,6 +387,23 @@ module pcl_top_tb;
       accept_edge[b] = cycle;
       beat_accepted[b] = 1'b1;
       source_sent = b + 1;
+    end
+    @(negedge clk);
+    idle_source();
+  endtask
+
+  // Offer blank one-beat rows at full rate; each starts a frame, or only the first
+  task automatic send_blank(input int count, input bit frames);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = '0;
+      s_axis_tlast = 1'b1;
+      s_axis_tuser = frames || i == 0;
+      do @(posedge clk); while (s_axis_tready !== 1'b1);
+      if (i % 16384 == 16383) begin
+        $display("%t blank %s: %0d of %0d sent", $realtime, frames ? "frames" : "rows", i + 1, count);
+      end
     end
     @(negedge clk);
     idle_source();
@@ -478,6 +496,7 @@ module pcl_top_tb;
   int sb_index;
   int sb_limit;
   int frame_shift;
+  int row_shift;
   bit latency_limit_on;
   int latency_low;
   int latency_high;
@@ -510,6 +529,7 @@ module pcl_top_tb;
     end
     expected = expect_record[sb_index];
     expected[95:80] = expected[95:80] + 16'(frame_shift);
+    expected[31:16] = expected[31:16] + 16'(row_shift);
     if (data !== expected) begin
       fail($sformatf("case %s record %0d is %032h (%s), expected %032h (%s)", case_name, sb_index, data,
                      record_text(data), expected, record_text(expected)));
@@ -555,6 +575,7 @@ module pcl_top_tb;
     latency_low = 1 << 30;
     latency_high = 0;
     frame_shift = frames_since_reset - origin;
+    row_shift = 0;
   endfunction
 
   task automatic wait_records(input int count, input int timeout_cycles, input string what);
@@ -704,6 +725,8 @@ module pcl_top_tb;
     u_apb.read_check(A_TBL_INDEX, 32'h0003_07ff, 32'h0003_07ff, "TBL_INDEX");
     u_apb.write(A_TBL_INDEX, 32'h0002_0155);
     u_apb.read_check(A_TBL_INDEX, 32'h0002_0155, 32'h0003_07ff, "TBL_INDEX");
+    u_apb.read_check(A_ID, BLOCK_ID, '1, "ID between TBL_INDEX reads");
+    u_apb.read_check(A_TBL_INDEX, 32'h0002_0155, 32'h0003_07ff, "TBL_INDEX read again");
     for (int w = 0; w < 4; w++) begin
       data = 32'hc3a5_0000 | 32'(w * 4369);
       u_apb.write(A_TBL_WDATA0 + 12'(4 * w), data);
@@ -791,6 +814,10 @@ module pcl_top_tb;
     u_tap.shift_ir(IR_BYPASS, 1'b1);
     u_tap.shift_ir(IR_IDCODE, 1'b1);
     u_tap.check_idcode({when, " after IR = IDCODE"});
+    u_tap.shift_ir_paused(IR_BYPASS);
+    u_tap.check_bypass("BYPASS loaded through Pause-IR");
+    u_tap.shift_ir_paused(IR_IDCODE);
+    u_tap.check_idcode_paused(when);
   endtask
 
   // Run MBIST for at least the given clk cycles and read MBIST_STATUS
@@ -831,7 +858,8 @@ module pcl_top_tb;
     for (int i = 0; i < beats; i++) begin
       if (raster[i][79:68] != 0) fail("workload case has idle cycles between beats");
     end
-    clear_counters();
+
+    // Stream straight after the table load, as software does; the counters are still 0 from rst_n
     expect_records(records, 0);
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     send_beats(0, beats);
@@ -866,13 +894,21 @@ module pcl_top_tb;
     end
   endtask
 
-  // Bank conflicts and chains with long backpressure
+  // Bank conflicts and chains with long backpressure, then runs of conflicts that hold the partition input
   task automatic test_conflicts();
     load_case("conflicts");
     load_table();
     sink_mode = 2;
     source_mode = 1;
     run_case("conflicts", 0, 1'b1);
+
+    load_case("queues");
+    load_table();
+    sink_mode = 0;
+    source_mode = 0;
+    run_case("queues", 0, 1'b1);
+    sink_mode = 2;
+    run_case("queues with long backpressure", 0, 1'b1);
   endtask
 
   // Frames with pauses, and the counters at a few pauses
@@ -1130,6 +1166,10 @@ module pcl_top_tb;
     $display("FIGURE bist_cycles %0d", best);
     $display("%t bist: done within %0d clk cycles, not done after %0d tck cycles", $realtime, best, low);
     if (best > BIST_LIMIT) fail($sformatf("BIST takes %0d cycles, above %0d", best, BIST_LIMIT));
+    if (best < BIST_OPERATIONS) begin
+      fail($sformatf("BIST is done within %0d cycles, fewer than the %0d operations of its 256-word macros", best,
+                     BIST_OPERATIONS));
+    end
 
     // During traffic: the stream drains first, and beats after BIST wait for a frame start
     load_table();
@@ -1205,6 +1245,25 @@ module pcl_top_tb;
     run_case("bist after rst_n", 0, 1'b1);
   endtask
 
+  // One BIST pass from idle with a stuck bit in the macros that +mem_fault names
+  task automatic test_bist_faults();
+    bit done;
+    logic [24:0] fails;
+    logic [24:0] expected_fails;
+    int clk_cycles;
+    if (!$value$plusargs("fail_mask=%h", expected_fails)) begin
+      fatal("+test=bist_faults needs +fail_mask, the MBIST_STATUS fail bits that +mem_fault sets");
+    end
+    $display("%t bist_faults: expecting fail bits %07h", $realtime, expected_fails);
+    bist_pass(tck_for(BIST_LIMIT), done, fails, clk_cycles);
+    if (!done) fail($sformatf("MBIST_STATUS done is 0 after %0d cycles", clk_cycles));
+    if (fails !== expected_fails) begin
+      fail($sformatf("MBIST_STATUS fail bits %07h, expected %07h", fails, expected_fails));
+    end
+    wait_pclk(8);
+    check_status(32'h0e, 32'h0c, "after BIST (RELOAD and RESYNC set, BIST clear)");
+  endtask
+
   // A short burst, then a long stall for the idle power window
   task automatic test_idle();
     longint seen;
@@ -1223,6 +1282,49 @@ module pcl_top_tb;
     check_counters(case_counts[2], case_counts[3], "after the idle stretch");
   endtask
 
+  // Row and frame numbers wrap at 65,536. This takes about a million clk cycles, near 50 s in Verilator, so the run
+  // stays out of the sign-off list and is started by hand.
+  task automatic test_wrap();
+    int frame_beats;
+    int count;
+    load_case("resets");
+    if (table_lines[0][138:128] != 11'd0 || !table_lines[0][127] || table_lines[0][63:0] != 64'h0
+        || table_lines[0][83:80] != 4'd0) begin
+      fatal("bench: the wrap run needs a case whose first table write puts the blank key at home with sensitivity 0");
+    end
+    frame_beats = 1;
+    while (frame_beats < beats && !raster[frame_beats][65]) frame_beats++;
+    if (frame_beats >= beats) fatal("bench: the wrap run needs a case of two frames at least");
+    load_table();
+    sink_mode = 0;
+    source_mode = 0;
+    clear_counters();
+
+    // Rows: a frame of 65,535 blank rows, then the first frame of the case without its frame start
+    $display("%t wrap: rows", $realtime);
+    send_blank(ROW_WRAP - 1, 1'b0);
+    count = records_before(frame_beats);
+    expect_records(count, 1);
+    row_shift = ROW_WRAP - 1;
+    source_no_frame_start = 1'b1;
+    send_beats(0, frame_beats);
+    source_no_frame_start = 1'b0;
+    finish_case("wrap rows", frame_beats, count);
+
+    // Frames: one-beat blank frames up to frame 65,535, then the whole case
+    $display("%t wrap: frames", $realtime);
+    send_blank(FRAME_WRAP - 1 - frames_since_reset, 1'b1);
+    wait_idle("wrap: IDLE after the blank frames");
+    check_counters(unknown_after(frame_beats), hoplimit_after(frame_beats), "after the blank frames");
+    run_case("wrap frames", 0, 1'b1);
+    if (frames_since_reset != FRAME_WRAP + 1) begin
+      fail($sformatf("bench: %0d frames sent, %0d intended", frames_since_reset, FRAME_WRAP + 1));
+    end
+  endtask
+
+  // Core reads started in the first pclk cycle after rst_n
+  int first_reads;
+
   // Each reset alone, all together, and rst_n in every cycle of a core access
   task automatic test_resets();
     logic [31:0] data;
@@ -1231,6 +1333,7 @@ module pcl_top_tb;
     bit aborted;
     int span;
     realtime start;
+    realtime released;
 
     check_tap("after trst_n");
     load_case("resets");
@@ -1356,23 +1459,33 @@ module pcl_top_tb;
 
     // rst_n in each clk cycle of a core register read
     set_case_counter();
+    first_reads = 0;
     start = $realtime;
     u_apb.read(A_UNKNOWN, data);
     span = int'(($realtime - start) / period_ns) + 12;
-    $display("%t resets: rst_n in each of %0d cycles of a core register read", $realtime, span);
-    for (int offset = 0; offset < span; offset++) begin
+    $display("%t resets: rst_n in each of %0d cycles of a core register read, and before it", $realtime, span);
+    for (int offset = -RST_EARLY_CYCLES; offset < span; offset += offset < 0 ? 4 : 1) begin
       fork
-        u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+        begin
+          if (offset < 0) begin
+            @(negedge pclk);
+            repeat (-offset) @(negedge clk);
+          end
+          u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+        end
         begin
           @(negedge pclk);
           repeat (offset) @(negedge clk);
           rst_n = 1'b0;
           repeat (RST_CLK_CYCLES) @(negedge clk);
           rst_n = 1'b1;
+          released = $realtime;
         end
       join
       if (aborted) begin
         fail($sformatf("core read cut by rst_n at cycle %0d got no response", offset));
+      end else if (offset < 0 && !error) begin
+        fail($sformatf("core read started %0d cycles after rst_n fell returned %08h without pslverr", -offset, data));
       end else if (!error && data !== case_counts[2]) begin
         fail($sformatf("core read cut by rst_n at cycle %0d returned %08h without pslverr; %08h or pslverr expected",
                        offset, data, case_counts[2]));
@@ -1380,11 +1493,41 @@ module pcl_top_tb;
       if (offset % 8 == 7 || offset == span - 1) begin
         after_core_reset($sformatf("rst_n at cycle %0d of a core read", offset));
       end else begin
-        poll_status(S_CORE_RESET, 1'b0, 40, "CORE_RESET cleared");
-        u_apb.read_check(A_UNKNOWN, 32'h0, '1, "UNKNOWN_COUNT after rst_n");
+        first_core_read($sformatf("after rst_n at cycle %0d of a core read", offset), released);
         set_case_counter();
       end
     end
+    $display("%t resets: %0d core reads started in the first pclk cycle after rst_n", $realtime, first_reads);
+    if (first_reads == 0) fail("bench: no core read started in the first pclk cycle after rst_n");
+  endtask
+
+  // Read UNKNOWN_COUNT from the first pclk cycle after rst_n: pslverr until CORE_RESET has cleared, then 0
+  task automatic first_core_read(input string what, input realtime released);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int refused;
+    if ($realtime - released >= 10.0) begin
+      poll_status(S_CORE_RESET, 1'b0, 40, {"CORE_RESET cleared ", what});
+      u_apb.read_check(A_UNKNOWN, 32'h0, '1, {"UNKNOWN_COUNT ", what});
+      return;
+    end
+    first_reads++;
+    refused = 0;
+    forever begin
+      u_apb.access(1'b0, A_UNKNOWN, 32'h0, data, error, aborted);
+      if (aborted) begin
+        fail($sformatf("UNKNOWN_COUNT read %s got no response", what));
+        return;
+      end
+      if (!error) break;
+      refused++;
+      if (refused > CORE_RESET_REFUSALS) begin
+        fail($sformatf("UNKNOWN_COUNT read %s still returns pslverr %0.1f ns after rst_n", what, $realtime - released));
+        return;
+      end
+    end
+    if (data !== 32'h0) fail($sformatf("UNKNOWN_COUNT read %s returns %08h, expected 0", what, data));
   endtask
 
   // After rst_n: traffic and an access in the first cycle, then the short case in full
@@ -1440,6 +1583,7 @@ module pcl_top_tb;
     sb_index = 0;
     sb_limit = 0;
     frame_shift = 0;
+    row_shift = 0;
     latency_limit_on = 1'b0;
     latency_low = 1 << 30;
     latency_high = 0;
@@ -1452,6 +1596,7 @@ module pcl_top_tb;
     source_hold = 1'b0;
     source_holding = 1'b0;
     source_aborted = 1'b0;
+    source_no_frame_start = 1'b0;
     sink_mode = 0;
     sink_count = 0;
     stream_stopped_by = "";
@@ -1507,6 +1652,8 @@ module pcl_top_tb;
       "conflicts": test_conflicts();
       "frames": test_frames();
       "idle": test_idle();
+      "wrap": test_wrap();
+      "bist_faults": test_bist_faults();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
