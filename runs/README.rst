@@ -29,6 +29,15 @@ the last column.
      - n/r
      - 6,631 (LANES 2)
      - `lanes_1.rst <lanes_1.rst>`_
+   * - both
+     - RTL bench, mutants and coverage
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `bench_1.rst <bench_1.rst>`_
    * - pcl_part
      - global placement, first netlist
      - -448.4

@@ -31,7 +31,9 @@ The design is not signed off. It has reached placement at both levels, and the o
 | Idle standard-cell power | at most 15% of full load | not run | |
 | Scan chain lengths | within 3% | not run (chains not stitched) | |
 
-The bench figures come from `signoff run signoff/pcl_top.toml --only lock,design,bench`, which passed all eight runs.
+The bench figures come from `signoff run signoff/pcl_top.toml --only lock,design,bench`, which passed all nine runs;
+mutants reach 27 of 30 and 17 of 20 in control logic at the top, 28 and 18 in the partition, and coverage is 99.7% of
+lines and 98.9% of branches ([runs/bench_1.rst](runs/bench_1.rst)).
 Timing figures use estimated wires and ideal clocks, and every path through an SRAM rests on the kit's typical-only
 model, so they are estimates.
 
@@ -70,4 +72,6 @@ Put `build/` on a link to a folder outside the checkout if you want results to s
   again, because the recent-key cache is filled only when a walk ends.
 - The RTL does not yet compile in Icarus (unpacked array ports and constant selects), so the four-state simulation
   is not run.
-- The bench does not reach counter saturation or the frame and row wrap at 65,536.
+- The bench does not reach counter saturation. The frame and row wrap at 65,536 has its own run (`+test=wrap`), which
+  is too long for the run list and is started by hand.
+- Ten mutants survive; each is argued in [runs/bench_1.rst](runs/bench_1.rst), none is proved.
