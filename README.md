@@ -45,7 +45,7 @@ project's sign-off. `rumur` (Debian package) is needed only for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests and case check, bench and mutants on both levels, the partition flow through global placement with the floorplan check, and the early constraint runs of both levels |
+| `make ci` | the test command that CI runs (about 17 minutes on 15 cores): model tests and case check, bench and mutants on both levels, the partition flow through placement with the floorplan check, and the early constraint runs of both levels |
 | `make model` | the Murphi models of the lookup ordering, outside CI (about 11 minutes) |
 | `make part-place top-place` | synthesis, floorplan, power grid and placement of both levels |
 | `make part-timing top-timing` | placed timing of both levels in every mode |
