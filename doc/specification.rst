@@ -285,6 +285,20 @@ the partition is idle, and the access takes the bank port ahead of any lookup. W
 partition's BIST engine owns all four banks, and ``win_ready`` is low.
 
 
+As built
+~~~~~~~~
+
+The RTL differs from the rules above in these points, and the Murphi models still follow the rules above:
+
+- Bank grant reads P3 directly, so a bank queue never holds more than three lookups, and three entries are built.
+- Each bank queue entry holds its key, so the compare beside the bank needs no key-store read port.
+- The recent-key cache takes one write a cycle: a finished walk first, else the lowest bank that read. The other
+  completions of that cycle are not written, which changes only when a repeated key is known.
+- The walker picks the oldest group's waiting walk, not the head of a first-in first-out queue.
+- The input buffer is P0 and one spare entry, and ``win_ready`` follows a worst-case count of free slots.
+- A hop takes six cycles, because the top's request register and the partition's response register each add one.
+- At the top, one overflow read serves every partition that asks for the same entry in a cycle.
+
 Throughput
 ----------
 
