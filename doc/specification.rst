@@ -98,7 +98,7 @@ Overflow table and arbiter
 The overflow table holds 512 entries in two macros, even entries in macro 0 and odd ones in macro 1. Each macro has
 one arbiter that grants one request a cycle, round robin over the four partitions. The top returns each partition's
 responses in its request order on ``ovf_rsp_*``, which have no ready because the chain walker never waits. A hop takes
-five cycles: request register in the partition, arbiter grant, overflow read, response register and compare.
+six cycles: request register in the partition, the top's request register, arbiter grant, overflow read, response register and compare. One read serves every partition that asks for the same entry in a cycle.
 
 Collector
 ~~~~~~~~~
@@ -212,7 +212,7 @@ A window in deal slot k is issued at edge 1 + k and its record is valid at edge 
 deal slot, so the latency is 12 for all slots. The output register takes one record a cycle, so each record still
 waiting ahead of it adds one cycle. Two such waits give 14, the limit. Note that the waiting records need not be in
 the same group: a group with four sensitive windows delays the first record of the next group by three cycles, to a
-latency of 15. A bank conflict adds at least one cycle and a chain five a hop.
+latency of 15. A bank conflict adds at least one cycle and a chain six a hop.
 
 The read-ahead and the single-cycle bank grant are what make 12. Without either, a window with two output waits would
 take 15.
@@ -222,60 +222,134 @@ Lookup partition
 ----------------
 
 The partition takes at most one group of ``LANES`` windows a cycle and returns one group of results a cycle, in the
-order in which it took the groups. Its stages P0 to P7 are edges 2 to 9 of the pipeline table.
+order in which it took the groups. Its stages P0 to P7 are edges 2 to 9 of the pipeline table. The registers that
+carry a group or a lookup are these.
 
-Reorder buffer
-~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-The reorder buffer holds ``ROB_GROUPS`` = 16 groups. A slot is taken at P0 and freed when its group moves out on
-``res_*``. Each lane of a slot holds its state (empty, waiting for the bank, walking, done), its result, and its
-canonical key in the key store. ``win_ready`` is high while at least two slots are free, because ``win_ready`` is a
-register and a group may arrive in the cycle after it falls. A full reorder buffer stops only the input. The chain
-walker and the bank queues never wait for it, since each lookup already owns its slot.
+   * - Register
+     - Edge
+     - Contents
+   * - P0 and the spare entry
+     - 2
+     - an accepted group and its reorder-buffer slot
+   * - P1, P2
+     - 3, 4
+     - canonicalizer stages, P2 with the key and orientation of each lane
+   * - P3
+     - 5
+     - key, home entry, cache hit and its outcome, and the lane followed, for each lane
+   * - bank queue
+     - 6
+     - up to ``BANK_QUEUE_DEPTH`` - 1 = 3 lookups for each bank, each with slot, lane, bank word and key
+   * - P4
+     - 6
+     - the granted lookup of each bank during its macro read
+   * - P5
+     - 7
+     - the compare result of each bank: match, chain flag, pointer, class and sensitivity
+   * - reorder buffer (P6)
+     - 8
+     - ``ROB_GROUPS`` = 16 slots, each lane with done, waiting for a hop, the lane followed, and its outcome or
+       next pointer and hop count
+   * - key store
+     - 5
+     - the canonical key of every lane of every slot
+   * - P7
+     - 9
+     - the output register on ``res_*``
 
-A group retires when every valid lane is done. If the oldest group's last result comes from P6, it goes to the output
-register in the same cycle.
+Input and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group is accepted when ``win_ready`` is high and any bit of ``win_valid`` is set. It takes the next slot of the
+reorder buffer in acceptance order, and the slot stays taken until the group leaves P7 on ``res_*``. The accepted
+group goes into P0 if P0 is empty or moves on in that cycle, and otherwise into the spare entry. The spare entry moves
+into P0 ahead of any new group.
+
+``win_ready`` is a register. It is loaded with 1 when both of the following hold at the start of the cycle, and with
+0 otherwise or while ``bist_mode`` is set:
+
+* at most ``ROB_GROUPS`` - 2 = 14 slots are taken, and
+* the full entries of P0 and the spare, plus 1 if ``win_ready`` is high, less 1 if P0 moves on, come to at most 1.
+
+The second rule counts a group that may arrive in the current cycle, so the group that arrives in the cycle after
+``win_ready`` falls always finds a slot and a free input entry. The spare entry is used only when a hold meets a full
+P0. The chain walker and the bank queues never wait for the reorder buffer, because each lookup owns its slot.
+
+The key store is written when a group moves from P2 to P3. The reorder-buffer slot is filled when the group moves on
+from P3, and a cache hit completes its lane at that point.
 
 Bank queues and grant
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each of the four banks has a queue of ``BANK_QUEUE_DEPTH`` = 4 lookups. An entry holds the slot, lane and bank word.
-In P4 each bank grants one lookup: the queue head if the queue is not empty, else the new lookup of the lowest lane.
-Every new lookup for that bank that is not granted joins the tail of the queue, lowest lane first. A granted lookup
-reads the macro in P5, which compares the entry's key with the key from the key store.
+Each lane of P3 that is neither a cache hit nor a follower is a new lookup for bank ``home[9:8]``. In the cycle in which
+P3 moves on, each bank grants one lookup: the head of its queue if the queue is not empty, else the new lookup of the
+lowest lane. Every other new lookup for that bank joins the tail of its queue, lowest lane first. The grant reads P3
+directly and addresses the macro in the same cycle, so grant and queue update take one cycle. P5 compares the entry
+read with the key held in P4, which came from P3 or the queue entry.
 
-A lookup that the recent-key cache serves, or that follows an equal key of a lower lane in the same group, never goes
-to a bank. Lane l follows the lowest lane j < l with an equal key, and takes the result of j when j completes.
+Lane l follows the lowest lane j < l with an equal key in the same group, and it completes with the outcome of j in the
+same reorder-buffer write. Lanes with an equal key either all hit the cache or all miss it.
 
 Stall
 ~~~~~
 
-P0 to P3 hold their contents for a cycle when any bank queue held more than ``BANK_QUEUE_DEPTH`` - ``LANES`` = 2
-entries at the start of that cycle. The condition comes from a register, so the hold reaches its registers early in
-the cycle. A held P0 keeps its group, and a second group that arrives in the cycle after ``win_ready`` falls waits in
-a two-entry input buffer. No other stall exists inside the partition.
+P0 to P3 hold for a cycle when any bank queue held more than ``BANK_QUEUE_DEPTH`` - ``LANES`` = 2 lookups at the start
+of that cycle. The condition comes from a register, loaded from the counts that the grant leaves for the next cycle.
+While they hold, P3 issues nothing and P0 to P2 keep their groups, so an arriving group goes into P0 only if P0 is
+empty, and into the spare entry otherwise. No other stall exists inside the partition.
 
-The depth follows from the threshold. A queue at 2 entries does not hold P3, so one more group reaches P4 after the
-cycle that takes the queue to 3. Each of the two groups in P4 adds at most ``LANES`` lookups to the bank and the grant
-removes one, so the queue reaches 2 + 1 + 1 = 4 at most and then falls while P4 is empty.
+A queue that holds at most 2 when P3 moves on gains at most ``LANES`` lookups and loses one to the grant, or keeps one
+of ``LANES`` new lookups when it is empty. It therefore never holds more than ``BANK_QUEUE_DEPTH`` - 1 = 3 lookups, for
+any ``LANES``, and only three entries are built. In a held cycle the queue loses one and gains none, so every hold
+lasts exactly one cycle. This relies on a grant in every cycle, which is why table access and BIST use the bank ports
+only while the partition is idle.
 
 Chain walker
 ~~~~~~~~~~~~
 
-A home entry that does not match and has its chain flag set starts a walk. Walks wait in a queue of up to 32 (one for
-each lane of the reorder buffer), each with its slot, lane, next pointer and hop count. The walker issues at most one
-hop request a cycle, from the head of that queue, while fewer than ``WALKS`` = 8 hops are outstanding. Responses come
-back in request order, so a queue of the outstanding hops' slots and lanes matches each response to its walk. The
-response is compared with the key from the key store. The walk then ends as found, absent or hop-limited, or rejoins
-the walk queue with the entry's pointer and one more hop.
+A bank compare that neither matches nor finds the chain flag clear marks its lane as waiting for a hop, with the
+entry's pointer and a hop count of 0. In each cycle the walker picks the lowest waiting lane of the oldest group,
+searching the slots from the reorder buffer's head on. It issues the pick into the request register on ``ovf_req_*``
+while fewer than ``WALKS`` = 8 hops are outstanding and the request register is empty or hands its request over in
+this cycle. A hop is outstanding from its issue until its response is compared. The slot, lane, pointer and hop count
+of the outstanding hops are kept in request order, because the top returns responses in that order.
+
+``ovf_rsp_*`` is registered in the partition and compared in the next cycle with the key register. That register is
+loaded every cycle from the key store, for the oldest hop that is not yet compared, looking past a hop whose response
+is compared in that cycle. The compare applies the lookup rules of the interface in their order: a match ends as
+found at the overflow entry, a clear chain flag as absent, and only then the 16th hop (hop count 15) as hop-limited.
+Otherwise the lane waits again with the entry's pointer and one more hop.
+
+A hop takes six cycles from one issue to the next issue of the same walk. The request register, the top's request
+queue, the overflow read, the top's response register and the partition's response register take one each, and the
+compare writes the reorder buffer in the sixth.
 
 Recent-key cache
 ~~~~~~~~~~~~~~~~
 
-The cache holds ``CACHE_ENTRIES`` = 4 keys with their results, without orientation. Every lookup that completes at a
-bank or at the end of a walk is written into it, replacing entries in turn, unless its key is already there. P3
-compares each lane's key with the four entries, and a hit completes the lane there. ``tbl_flush`` and every
-``tbl_valid`` with ``tbl_write`` clear all entries. The cache changes no result, only the cycle in which it is known.
+The cache holds ``CACHE_ENTRIES`` = 4 keys with their outcomes, without orientation. Each lane's key in P2 is compared
+with every entry, and the hit is registered in P3.
+
+The cache takes one write a cycle. It is offered a walk that ends in this cycle, or else the lookup of the lowest bank
+whose P5 is full, if that lookup ends at the bank. Other lookups that end in the same cycle are not cached. The offer is
+registered and written in the next cycle into the entry after the last one written, unless its key is already there.
+A P2 lookup therefore sees a result two cycles after the cycle in which it is written into the reorder buffer.
+``tbl_flush`` and every ``tbl_valid`` with ``tbl_write`` clear all entries and the registered offer. The cache changes
+no result, only the cycle in which it is known.
+
+Retirement and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The banks and the walker write the reorder buffer through ``BANKS`` + 1 ports. A write that ends a lookup reaches the
+lane written and every lane that follows it. A write that starts or continues a walk reaches only its own lane.
+
+The oldest group moves into P7 when its slot was filled from P3, every lane was done at the start of the cycle, and P7
+is empty or its group leaves in this cycle. There is no bypass: a result written at edge 8 retires at edge 9, which
+gives the timing of the pipeline table because the grant reads P3. P7 keeps its group until ``res_ready`` is high.
+``idle`` is high in the cycle after one in which no group was accepted and no slot stays taken.
 
 Table access and BIST
 ~~~~~~~~~~~~~~~~~~~~~
@@ -284,20 +358,6 @@ A ``tbl_valid`` cycle reads or writes bank ``tbl_addr[9:8]`` at word ``tbl_addr[
 the partition is idle, and the access takes the bank port ahead of any lookup. While ``bist_mode`` is set, the
 partition's BIST engine owns all four banks, and ``win_ready`` is low.
 
-
-As built
-~~~~~~~~
-
-The RTL differs from the rules above in these points, and the Murphi models still follow the rules above:
-
-- Bank grant reads P3 directly, so a bank queue never holds more than three lookups, and three entries are built.
-- Each bank queue entry holds its key, so the compare beside the bank needs no key-store read port.
-- The recent-key cache takes one write a cycle: a finished walk first, else the lowest bank that read. The other
-  completions of that cycle are not written, which changes only when a repeated key is known.
-- The walker picks the oldest group's waiting walk, not the head of a first-in first-out queue.
-- The input buffer is P0 and one spare entry, and ``win_ready`` follows a worst-case count of free slots.
-- A hop takes six cycles, because the top's request register and the partition's response register each add one.
-- At the top, one overflow read serves every partition that asks for the same entry in a cycle.
 
 Throughput
 ----------
@@ -342,7 +402,7 @@ a cycle of the overflow arbiters, which is 35% to 81% of their capacity.
 Walks in flight
 ~~~~~~~~~~~~~~~
 
-The walker issues one hop request a cycle and a hop takes five cycles, so five hops in flight keep it at its full rate.
+The walker issues one hop request a cycle and a hop takes six cycles, so six hops in flight keep it at its full rate.
 A request can wait up to three more cycles for its turn when the other three partitions ask for the same macro, and
 ``WALKS`` = 8 covers that wait. On average a partition has only 0.41 x 5 = 2 hops in flight even with all keys
 present, so the eight places serve bursts, such as a group whose two lanes both walk behind earlier walks.

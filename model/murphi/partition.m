@@ -5,10 +5,8 @@ const
   KEY_SETS: 9;
   BANKS: 2;
   ROB_GROUPS: 3;
-  BANK_QUEUE_DEPTH: 3;
-  INPUT_DEPTH: 2;
+  BANK_QUEUE_DEPTH: 4;
   WALKS: 2;
-  WALK_QUEUE_DEPTH: 6;
   CACHE_ENTRIES: 2;
   KEYS: 3;
   HOMES: 2;
@@ -19,8 +17,14 @@ const
   FIRST_TABLE: 0;
   RESULTS: 6;
 
+  -- The grant reads P3, so a queue never holds more than BANK_QUEUE_DEPTH - 1 lookups, and only those are built
+  QUEUE_ENTRIES: BANK_QUEUE_DEPTH - 1;
+  HOLD_ABOVE: BANK_QUEUE_DEPTH - LANES;
+
   -- Fault switch, 0 in normal runs. The make fragment sets it to show that each check can fail: 1 keeps the cache
-  -- over a table write, 2 retires a group before its last lane is done, 3 drops the followers of a hop-limited lane.
+  -- over a table write, 2 retires a group before its last lane is done, 3 drops the followers of a hop-limited lane,
+  -- 4 raises win_ready from the reorder buffer alone, 5 holds one queue entry later, 6 fetches the walk key from
+  -- the oldest hop without looking at the response register.
   FAULT: 0;
 
 type
@@ -30,7 +34,7 @@ type
   Key: 0..KEYS-1;
   Home: 0..HOMES-1;
   Ptr: 0..OVF_ENTRIES-1;
-  Hops: 1..HOP_LIMIT;
+  HopCount: 0..HOP_LIMIT-1;
   Version: 0..1;
 
   -- 0 absent, 1 hop-limited, 2 + n found at entry n
@@ -44,19 +48,22 @@ type
   end;
 
   KeySet: array [Lane] of Key;
-  LaneFlags: array [Lane] of boolean;
 
-  LaneState: enum { PIPE, BANK, FOLLOW, WALK, DONE };
+  -- Where a lane's lookup is, for the checks. The RTL keeps only done and walk_wait.
+  LaneState: enum { BANK, FOLLOW, WAIT, HOP, DONE };
 
   RobLane: record
     state: LaneState;
-    key: Key;
+    done: boolean;
+    walk_wait: boolean;
     leader: Lane;
     result: Result;
+    walk_ptr: Ptr;
+    walk_hops: HopCount;
   end;
 
   RobGroup: record
-    used: boolean;
+    live: boolean;
     lanes: array [Lane] of RobLane;
   end;
 
@@ -69,25 +76,23 @@ type
     valid: boolean;
     slot: Slot;
     keys: KeySet;
-  end;
-
-  GrantStage: record
-    valid: boolean;
-    slot: Slot;
-    to_bank: array [Lane] of boolean;
+    hit: array [Lane] of boolean;
+    outcome: array [Lane] of Result;
+    leader: array [Lane] of Lane;
   end;
 
   Lookup: record
     valid: boolean;
     slot: Slot;
     lane: Lane;
+    key: Key;
   end;
 
-  Walk: record
+  Hop: record
     slot: Slot;
     lane: Lane;
     ptr: Ptr;
-    hops: Hops;
+    hops: HopCount;
   end;
 
   CacheEntry: record
@@ -99,28 +104,28 @@ type
   Partition: record
     version: Version;
     win_ready: boolean;
-    input: array [0..INPUT_DEPTH-1] of Slot;
-    input_count: 0..INPUT_DEPTH;
+    used: 0..ROB_GROUPS;
     p0: Stage;
+    spare: Stage;
     p1: Stage;
     p2: Stage;
     p3: KeyStage;
-    p4: GrantStage;
+    queue: array [Bank] of array [0..QUEUE_ENTRIES-1] of Lookup;
+    count: array [Bank] of 0..QUEUE_ENTRIES;
+    p4: array [Bank] of Lookup;
     p5: array [Bank] of Lookup;
-    p6: array [Bank] of Lookup;
-    queue: array [Bank] of array [0..BANK_QUEUE_DEPTH-1] of Lookup;
-    queue_count: array [Bank] of 0..BANK_QUEUE_DEPTH;
     rob: array [Slot] of RobGroup;
-    rob_head: Slot;
-    rob_used: 0..ROB_GROUPS;
-    output: boolean;
-    walk_queue: array [0..WALK_QUEUE_DEPTH-1] of Walk;
-    walk_count: 0..WALK_QUEUE_DEPTH;
+    keystore: array [Slot] of KeySet;
+    head: Slot;
+    output_full: boolean;
     request: boolean;
-    outstanding: array [0..WALKS-1] of Walk;
-    outstanding_count: 0..WALKS;
+    fifo: array [0..WALKS-1] of Hop;
+    fifo_count: 0..WALKS;
+    response_valid: boolean;
+    walk_key: Key;
     cache: array [0..CACHE_ENTRIES-1] of CacheEntry;
-    cache_next: 0..CACHE_ENTRIES-1;
+    replace: 0..CACHE_ENTRIES-1;
+    cache_write: CacheEntry;
     expect: array [0..ROB_GROUPS-1] of KeySet;
     expect_count: 0..ROB_GROUPS;
   end;
@@ -216,53 +221,60 @@ begin
   return 0;
 end;
 
-function drained(x: Partition): boolean;
+-- The RTL's stall register is loaded with the same condition on the next queue counts
+function stalled(var x: Partition): boolean;
 begin
-  return x.rob_used = 0 & x.input_count = 0 & !x.p0.valid & !x.p1.valid & !x.p2.valid & !x.p3.valid
-    & !x.p4.valid & x.walk_count = 0 & x.outstanding_count = 0 & !x.request & !x.output
-    & (forall b: Bank do !x.p5[b].valid & !x.p6[b].valid & x.queue_count[b] = 0 endforall);
-end;
-
--- Complete one lane and every lane that follows it
-procedure complete(var n: Partition; slot: Slot; l: Lane; r: Result; var done: LaneFlags);
-begin
-  n.rob[slot].lanes[l].state := DONE;
-  n.rob[slot].lanes[l].result := r;
-  done[l] := true;
-  for f: Lane do
-    if n.rob[slot].lanes[f].state = FOLLOW & !(FAULT = 3 & n.rob[slot].lanes[l].result = 1) then
-      if n.rob[slot].lanes[f].leader = l then
-        n.rob[slot].lanes[f].state := DONE;
-        n.rob[slot].lanes[f].result := r;
-        undefine n.rob[slot].lanes[f].leader;
-        done[f] := true;
-      endif;
-    endif;
+  for b: Bank do
+    if x.count[b] > HOLD_ABOVE + (FAULT = 5 ? 1 : 0) then return true; endif;
   endfor;
+  return false;
 end;
 
-procedure push_walk(var n: Partition; w: Walk);
+-- Hops handed to the top and not yet answered
+function at_top(var x: Partition): 0..WALKS;
+var n: 0..WALKS;
 begin
-  assert n.walk_count < WALK_QUEUE_DEPTH "walk queue overflow";
-  n.walk_queue[n.walk_count] := w;
-  n.walk_count := n.walk_count + 1;
+  n := x.fifo_count;
+  if x.request then n := n - 1; endif;
+  if x.response_valid then n := n - 1; endif;
+  return n;
 end;
 
-procedure cache_write(var n: Partition; k: Key; r: Result);
-var present: boolean;
+function live_groups(var x: Partition): 0..ROB_GROUPS;
+var n: 0..ROB_GROUPS;
 begin
-  present := false;
-  for c: 0..CACHE_ENTRIES-1 do
-    if n.cache[c].valid then
-      if n.cache[c].key = k then present := true; endif;
-    endif;
+  n := 0;
+  for s: Slot do
+    if x.rob[s].live then n := n + 1; endif;
   endfor;
-  if !present then
-    n.cache[n.cache_next].valid := true;
-    n.cache[n.cache_next].key := k;
-    n.cache[n.cache_next].result := r;
-    n.cache_next := (n.cache_next + 1) % CACHE_ENTRIES;
-  endif;
+  return n;
+end;
+
+-- Groups held anywhere between win_* and res_*
+function groups_held(var x: Partition): 0..ROB_GROUPS + 6;
+var n: 0..ROB_GROUPS + 6;
+begin
+  n := live_groups(x);
+  if x.p0.valid then n := n + 1; endif;
+  if x.spare.valid then n := n + 1; endif;
+  if x.p1.valid then n := n + 1; endif;
+  if x.p2.valid then n := n + 1; endif;
+  if x.p3.valid then n := n + 1; endif;
+  if x.output_full then n := n + 1; endif;
+  return n;
+end;
+
+function drained(var x: Partition): boolean;
+begin
+  return x.used = 0 & groups_held(x) = 0 & x.fifo_count = 0 & !x.request & !x.response_valid
+    & (forall b: Bank do !x.p4[b].valid & !x.p5[b].valid & x.count[b] = 0 endforall);
+end;
+
+function bank_completes(var x: Partition; b: Bank): boolean;
+var e: Entry;
+begin
+  e := class_entry(x.version, home_of(x.p5[b].key));
+  return (e.valid & e.key = x.p5[b].key) | !e.chain;
 end;
 
 procedure cache_clear(var n: Partition);
@@ -271,314 +283,364 @@ begin
     undefine n.cache[c];
     n.cache[c].valid := false;
   endfor;
-  n.cache_next := 0;
+  n.replace := 0;
+  undefine n.cache_write;
+  n.cache_write.valid := false;
 end;
 
--- P0 to P3 hold while a bank queue is nearly full at the start of the cycle
-function held(x: Partition): boolean;
+procedure cache_lookup(var x: Partition; k: Key; var hit: boolean; var r: Result);
 begin
-  for b: Bank do
-    if x.queue_count[b] > BANK_QUEUE_DEPTH - LANES then return true; endif;
+  hit := false;
+  for c: 0..CACHE_ENTRIES-1 do
+    if x.cache[c].valid then
+      if x.cache[c].key = k then
+        hit := true;
+        r := x.cache[c].result;
+      endif;
+    endif;
   endfor;
-  return false;
+end;
+
+-- One ROB write port: a finished lookup reaches every lane that follows it, a walk to wait only its own lane.
+-- The leader of a finished lane is dropped, because no later write can name it.
+procedure rob_write(var s: Partition; var n: Partition; slot: Slot; l: Lane; complete: boolean; r: Result; p: Ptr;
+                    h: HopCount);
+begin
+  assert s.rob[slot].live "write to a free slot";
+  assert !s.rob[slot].lanes[l].done "write to a finished lane";
+  if complete then
+    for f: Lane do
+      if !s.rob[slot].lanes[f].done then
+        if s.rob[slot].lanes[f].leader = l & (f = l | !(FAULT = 3 & r = 1)) then
+          assert f = l | s.rob[slot].lanes[f].state = FOLLOW "write reaches a lane that does not follow";
+          n.rob[slot].lanes[f].state := DONE;
+          n.rob[slot].lanes[f].done := true;
+          n.rob[slot].lanes[f].walk_wait := false;
+          n.rob[slot].lanes[f].result := r;
+          undefine n.rob[slot].lanes[f].leader;
+          undefine n.rob[slot].lanes[f].walk_ptr;
+          undefine n.rob[slot].lanes[f].walk_hops;
+        endif;
+      endif;
+    endfor;
+  else
+    n.rob[slot].lanes[l].state := WAIT;
+    n.rob[slot].lanes[l].walk_wait := true;
+    n.rob[slot].lanes[l].walk_ptr := p;
+    n.rob[slot].lanes[l].walk_hops := h;
+  endif;
 end;
 
 startstate
 begin
   undefine part;
   part.version := FIRST_TABLE;
-  part.win_ready := true;
-  part.input_count := 0;
+  part.win_ready := false;
+  part.used := 0;
   clear_stage(part.p0);
+  clear_stage(part.spare);
   clear_stage(part.p1);
   clear_stage(part.p2);
   part.p3.valid := false;
-  part.p4.valid := false;
   for b: Bank do
+    part.count[b] := 0;
+    clear_lookup(part.p4[b]);
     clear_lookup(part.p5[b]);
-    clear_lookup(part.p6[b]);
-    part.queue_count[b] := 0;
   endfor;
-  for slot: Slot do
-    part.rob[slot].used := false;
+  for s: Slot do
+    part.rob[s].live := false;
   endfor;
-  part.rob_head := 0;
-  part.rob_used := 0;
-  part.output := false;
-  part.walk_count := 0;
+  part.head := 0;
+  part.output_full := false;
   part.request := false;
-  part.outstanding_count := 0;
+  part.fifo_count := 0;
+  part.response_valid := false;
   cache_clear(part);
   part.expect_count := 0;
 end;
 
 -- One clock cycle. The inputs of the cycle are a group offered on win_*, the keys of the group that enters P3,
--- res_ready, ovf_req_ready, and whether the top returns the oldest outstanding hop.
+-- res_ready, ovf_req_ready, and ovf_rsp_valid for the oldest hop at the top.
 procedure clock(var s: Partition; offer: boolean; keyset: 0..KEY_SETS-1; res_ready: boolean; req_ready: boolean;
                 respond: boolean);
 var
   n: Partition;
-  hold: boolean;
-  from_p6: array [Slot] of array [Lane] of boolean;
-  done: LaneFlags;
-  w: Walk;
-  e: Entry;
-  k: Key;
-  r: Result;
+  stall: boolean;
+  issue: boolean;
+  p0_free: boolean;
+  worst: 0..3;
+  tail: Slot;
   slot: Slot;
-  candidate: 0..ROB_GROUPS;
-  ready: boolean;
-  leaving: boolean;
-  sent: 0..WALKS;
-  granted: boolean;
+  k: Key;
+  e: Entry;
+  r: Result;
   hit: boolean;
-  any: boolean;
-  walk_done: boolean;
-  walk_key: Key;
-  walk_result: Result;
-  bank_done: array [Bank] of boolean;
-  bank_key: array [Bank] of Key;
-  bank_result: array [Bank] of Result;
-  accepted: boolean;
-  new_slot: Slot;
+  new_count: 0..LANES;
+  take_head: boolean;
+  take_new: boolean;
+  new_lane: Lane;
+  count_next: 0..QUEUE_ENTRIES + LANES;
+  complete: boolean;
+  hop: Hop;
+  offered: boolean;
+  present: boolean;
+  head_ready: boolean;
+  retire: boolean;
+  leave: boolean;
+  pick_valid: boolean;
+  pick: Hop;
+  pick_room: boolean;
+  request_free: boolean;
+  next_hop: 0..WALKS;
 begin
   n := s;
-  for sl: Slot do
-    for l: Lane do
-      from_p6[sl][l] := false;
+  stall := stalled(s);
+  issue := s.p3.valid & !stall;
+
+  -- Write the registered cache offer unless its key is there
+  if s.cache_write.valid then
+    present := false;
+    for c: 0..CACHE_ENTRIES-1 do
+      if s.cache[c].valid then
+        if s.cache[c].key = s.cache_write.key then present := true; endif;
+      endif;
     endfor;
-  endfor;
-  walk_done := false;
+    if !present then
+      n.cache[s.replace] := s.cache_write;
+      n.replace := (s.replace + 1) % CACHE_ENTRIES;
+    endif;
+  endif;
+  undefine n.cache_write;
+  n.cache_write.valid := false;
 
-  hold := held(s);
-
-  -- P6: write bank results or start walks
+  -- Compare in P5 and write the reorder buffer
+  offered := false;
   for b: Bank do
-    bank_done[b] := false;
-    if s.p6[b].valid then
-      slot := s.p6[b].slot;
-      assert s.rob[slot].used & s.rob[slot].lanes[s.p6[b].lane].state = BANK "bank result for a lane that does not wait";
-      k := s.rob[slot].lanes[s.p6[b].lane].key;
+    if s.p5[b].valid then
+      slot := s.p5[b].slot;
+      assert s.rob[slot].live & s.rob[slot].lanes[s.p5[b].lane].state = BANK "bank result for a lane that does not wait";
+      k := s.p5[b].key;
+      assert k = s.keystore[slot][s.p5[b].lane] "bank compared with the wrong key";
       e := class_entry(s.version, home_of(k));
-      for l: Lane do done[l] := false; endfor;
+      complete := true;
       if e.valid & e.key = k then
         r := 2 + home_of(k);
-        complete(n, slot, s.p6[b].lane, r, done);
-        bank_done[b] := true;
       elsif !e.chain then
         r := 0;
-        complete(n, slot, s.p6[b].lane, r, done);
-        bank_done[b] := true;
       else
-        n.rob[slot].lanes[s.p6[b].lane].state := WALK;
+        complete := false;
       endif;
-      if bank_done[b] then
-        bank_key[b] := k;
-        bank_result[b] := r;
-        for l: Lane do
-          if done[l] then from_p6[slot][l] := true; endif;
-        endfor;
+      if complete then
+        rob_write(s, n, slot, s.p5[b].lane, true, r, 0, 0);
+      else
+        rob_write(s, n, slot, s.p5[b].lane, false, 0, e.ptr, 0);
+      endif;
+
+      -- Offer the lowest bank that read, if it completed
+      if !offered then
+        offered := true;
+        if complete then
+          n.cache_write.valid := true;
+          n.cache_write.key := k;
+          n.cache_write.result := r;
+        endif;
       endif;
     endif;
   endfor;
 
-  -- Walker: pop the issued walk from the walk queue
-  sent := s.outstanding_count;
-  if s.request then sent := sent - 1; endif;
-  leaving := false;
-  if s.request & req_ready then
-    n.request := false;
-  endif;
-  if s.walk_count > 0 & s.outstanding_count < WALKS & (!s.request | req_ready) then
-    w := s.walk_queue[0];
-    for i: 0..WALK_QUEUE_DEPTH-2 do
-      if i + 1 < s.walk_count then n.walk_queue[i] := s.walk_queue[i + 1]; endif;
-    endfor;
-    undefine n.walk_queue[s.walk_count - 1];
-    n.walk_count := s.walk_count - 1;
-    n.request := true;
-    n.outstanding[s.outstanding_count] := w;
-    n.outstanding_count := s.outstanding_count + 1;
-  endif;
-
-  -- Walker: compare the oldest response
-  if respond & sent > 0 then
-    w := s.outstanding[0];
-    for i: 0..WALKS-2 do
-      n.outstanding[i] := n.outstanding[i + 1];
-    endfor;
-    undefine n.outstanding[n.outstanding_count - 1];
-    n.outstanding_count := n.outstanding_count - 1;
-    assert s.rob[w.slot].used & s.rob[w.slot].lanes[w.lane].state = WALK "hop response for a lane that does not walk";
-    k := s.rob[w.slot].lanes[w.lane].key;
-    e := ovf_entry(s.version, w.ptr);
-    for l: Lane do done[l] := false; endfor;
-    if e.valid & e.key = k then
-      walk_done := true;
-      walk_result := 2 + HOMES + w.ptr;
+  -- Compare the registered response with the oldest hop
+  if s.response_valid then
+    assert s.fifo_count > 0 "hop response without an outstanding hop";
+    hop := s.fifo[0];
+    assert s.rob[hop.slot].live & s.rob[hop.slot].lanes[hop.lane].state = HOP "hop response for a lane that does not walk";
+    assert s.walk_key = s.keystore[hop.slot][hop.lane] "hop compared with the wrong key";
+    e := ovf_entry(s.version, hop.ptr);
+    complete := true;
+    if e.valid & e.key = s.walk_key then
+      r := 2 + HOMES + hop.ptr;
     elsif !e.chain then
-      walk_done := true;
-      walk_result := 0;
-    elsif w.hops = HOP_LIMIT then
-      walk_done := true;
-      walk_result := 1;
+      r := 0;
+    elsif hop.hops = HOP_LIMIT - 1 then
+      r := 1;
     else
-      w.ptr := e.ptr;
-      w.hops := w.hops + 1;
-      push_walk(n, w);
+      complete := false;
     endif;
-    if walk_done then
-      walk_key := k;
-      complete(n, w.slot, w.lane, walk_result, done);
+    if complete then
+      rob_write(s, n, hop.slot, hop.lane, true, r, 0, 0);
+
+      -- A finished walk takes the cache offer from the banks
+      n.cache_write.valid := true;
+      n.cache_write.key := s.walk_key;
+      n.cache_write.result := r;
+    else
+      rob_write(s, n, hop.slot, hop.lane, false, 0, e.ptr, hop.hops + 1);
     endif;
+    for i: 0..WALKS-1 do
+      if i + 1 < WALKS then n.fifo[i] := s.fifo[i + 1]; endif;
+    endfor;
+    undefine n.fifo[WALKS - 1];
+    n.fifo_count := s.fifo_count - 1;
   endif;
 
-  -- P6: new walks join the walk queue after the rejoining one
-  for b: Bank do
-    if s.p6[b].valid & !bank_done[b] then
-      w.slot := s.p6[b].slot;
-      w.lane := s.p6[b].lane;
-      e := class_entry(s.version, home_of(s.rob[w.slot].lanes[w.lane].key));
-      w.ptr := e.ptr;
-      w.hops := 1;
-      push_walk(n, w);
-    endif;
+  -- Pick the waiting walk of the oldest group, from the head slot on, lowest lane first
+  pick_valid := false;
+  for i: 0..ROB_GROUPS-1 do
+    slot := (s.head + i) % ROB_GROUPS;
+    for l: Lane do
+      if !pick_valid & s.rob[slot].live then
+        if s.rob[slot].lanes[l].walk_wait then
+          pick_valid := true;
+          pick.slot := slot;
+          pick.lane := l;
+          pick.ptr := s.rob[slot].lanes[l].walk_ptr;
+          pick.hops := s.rob[slot].lanes[l].walk_hops;
+        endif;
+      endif;
+    endfor;
   endfor;
+  pick_room := pick_valid & s.fifo_count < WALKS;
+  request_free := !s.request | req_ready;
+  if pick_room & request_free then
+    assert s.rob[pick.slot].lanes[pick.lane].state = WAIT "walk issued twice";
+    n.rob[pick.slot].lanes[pick.lane].state := HOP;
+    n.rob[pick.slot].lanes[pick.lane].walk_wait := false;
+    undefine n.rob[pick.slot].lanes[pick.lane].walk_ptr;
+    undefine n.rob[pick.slot].lanes[pick.lane].walk_hops;
+    n.fifo[n.fifo_count] := pick;
+    n.fifo_count := n.fifo_count + 1;
+  endif;
+  if request_free then
+    n.request := pick_room;
+  endif;
 
-  -- P7: hand the output group to the collector
-  leaving := s.output & res_ready;
-  if leaving then
-    slot := s.rob_head;
+  -- Register the response and fetch the key of the hop that it answers
+  if respond then
+    assert at_top(s) > 0 "response without a request at the top";
+    next_hop := 0;
+    if s.response_valid & FAULT != 6 then next_hop := 1; endif;
+    n.walk_key := s.keystore[s.fifo[next_hop].slot][s.fifo[next_hop].lane];
+  else
+    undefine n.walk_key;
+  endif;
+  n.response_valid := respond;
+
+  -- Retire the oldest group into P7
+  leave := s.output_full & res_ready;
+  head_ready := s.rob[s.head].live;
+  if head_ready then
+    for l: Lane do
+      if !s.rob[s.head].lanes[l].done & !(FAULT = 2 & l = LANES - 1) then head_ready := false; endif;
+    endfor;
+  endif;
+  retire := head_ready & (!s.output_full | res_ready);
+  if retire then
     assert s.expect_count > 0 "output without an accepted group";
     for l: Lane do
-      assert s.rob[slot].lanes[l].state = DONE "output lane not done";
-      assert s.rob[slot].lanes[l].key = s.expect[0][l] "group out of order";
-      assert s.rob[slot].lanes[l].result = lookup(s.version, s.expect[0][l]) "wrong result";
+      assert s.rob[s.head].lanes[l].state = DONE "output lane not done";
+      assert s.keystore[s.head][l] = s.expect[0][l] "group out of order";
+      assert s.rob[s.head].lanes[l].result = lookup(s.version, s.expect[0][l]) "wrong result";
     endfor;
     for i: 0..ROB_GROUPS-2 do
       n.expect[i] := s.expect[i + 1];
     endfor;
     undefine n.expect[ROB_GROUPS - 1];
     n.expect_count := s.expect_count - 1;
-    undefine n.rob[slot];
-    n.rob[slot].used := false;
-    n.rob_head := (s.rob_head + 1) % ROB_GROUPS;
-    n.rob_used := n.rob_used - 1;
-    n.output := false;
+    undefine n.rob[s.head];
+    n.rob[s.head].live := false;
+    undefine n.keystore[s.head];
+    n.head := (s.head + 1) % ROB_GROUPS;
+    n.output_full := true;
+  elsif res_ready then
+    n.output_full := false;
   endif;
 
-  -- Retire the oldest group, with the bypass from P6
-  candidate := 0;
-  if s.output then candidate := 1; endif;
-  if s.rob_used > candidate & (!s.output | leaving) then
-    slot := (s.rob_head + candidate) % ROB_GROUPS;
-    ready := true;
+  -- Grant the queue head, else the lowest new lane, and queue the other new lanes
+  for b: Bank do
+    n.p5[b] := s.p4[b];
+    new_count := 0;
+    take_new := false;
     for l: Lane do
-      if s.rob[slot].lanes[l].state != DONE & !from_p6[slot][l] then
-        if !(FAULT = 2 & l = LANES - 1) then
-          ready := false;
+      if issue & !s.p3.hit[l] & s.p3.leader[l] = l & bank_of(s.p3.keys[l]) = b then
+        if new_count = 0 then new_lane := l; endif;
+        new_count := new_count + 1;
+      endif;
+    endfor;
+    take_head := s.count[b] > 0;
+    take_new := s.count[b] = 0 & new_count > 0;
+    count_next := s.count[b] + new_count;
+    if take_head | take_new then count_next := count_next - 1; endif;
+    assert count_next <= QUEUE_ENTRIES "bank queue overflow";
+    if take_head then
+      n.p4[b] := s.queue[b][0];
+      for i: 0..QUEUE_ENTRIES-1 do
+        if i + 1 < QUEUE_ENTRIES then n.queue[b][i] := s.queue[b][i + 1]; endif;
+      endfor;
+      undefine n.queue[b][QUEUE_ENTRIES - 1];
+      n.count[b] := s.count[b] - 1;
+    elsif take_new then
+      n.p4[b].valid := true;
+      n.p4[b].slot := s.p3.slot;
+      n.p4[b].lane := new_lane;
+      n.p4[b].key := s.p3.keys[new_lane];
+    else
+      clear_lookup(n.p4[b]);
+    endif;
+    for l: Lane do
+      if issue & !s.p3.hit[l] & s.p3.leader[l] = l & bank_of(s.p3.keys[l]) = b & !(take_new & l = new_lane) then
+        n.queue[b][n.count[b]].valid := true;
+        n.queue[b][n.count[b]].slot := s.p3.slot;
+        n.queue[b][n.count[b]].lane := l;
+        n.queue[b][n.count[b]].key := s.p3.keys[l];
+        n.count[b] := n.count[b] + 1;
+      endif;
+    endfor;
+  endfor;
+
+  -- Issue P3 into the reorder buffer
+  if issue then
+    slot := s.p3.slot;
+    assert !s.rob[slot].live "slot issued twice";
+    n.rob[slot].live := true;
+    for l: Lane do
+      n.rob[slot].lanes[l].done := s.p3.hit[l];
+      n.rob[slot].lanes[l].walk_wait := false;
+      undefine n.rob[slot].lanes[l].walk_ptr;
+      undefine n.rob[slot].lanes[l].walk_hops;
+      if s.p3.hit[l] then
+        n.rob[slot].lanes[l].state := DONE;
+        undefine n.rob[slot].lanes[l].leader;
+        n.rob[slot].lanes[l].result := s.p3.outcome[l];
+      else
+        n.rob[slot].lanes[l].leader := s.p3.leader[l];
+        undefine n.rob[slot].lanes[l].result;
+        if s.p3.leader[l] = l then
+          n.rob[slot].lanes[l].state := BANK;
+        else
+          n.rob[slot].lanes[l].state := FOLLOW;
         endif;
       endif;
     endfor;
-    if ready then n.output := true; endif;
   endif;
 
-  -- P5 to P6
-  for b: Bank do
-    n.p6[b] := s.p5[b];
-  endfor;
-
-  -- P4: grant one lookup a bank, queue the rest
-  for b: Bank do
-    granted := false;
-    if s.queue_count[b] > 0 then
-      n.p5[b] := s.queue[b][0];
-      for i: 0..BANK_QUEUE_DEPTH-2 do
-        n.queue[b][i] := s.queue[b][i + 1];
-      endfor;
-      undefine n.queue[b][BANK_QUEUE_DEPTH - 1];
-      n.queue_count[b] := s.queue_count[b] - 1;
-      granted := true;
-    else
-      clear_lookup(n.p5[b]);
-    endif;
-    if s.p4.valid then
+  -- Look up the cache, merge equal keys and write the key store from P2 to P3
+  if !stall then
+    if s.p2.valid then
+      slot := s.p2.slot;
+      n.p3.valid := true;
+      n.p3.slot := slot;
       for l: Lane do
-        if s.p4.to_bank[l] then
-          if bank_of(s.rob[s.p4.slot].lanes[l].key) = b then
-            if !granted then
-              n.p5[b].valid := true;
-              n.p5[b].slot := s.p4.slot;
-              n.p5[b].lane := l;
-              granted := true;
-            else
-              assert n.queue_count[b] < BANK_QUEUE_DEPTH "bank queue overflow";
-              n.queue[b][n.queue_count[b]].valid := true;
-              n.queue[b][n.queue_count[b]].slot := s.p4.slot;
-              n.queue[b][n.queue_count[b]].lane := l;
-              n.queue_count[b] := n.queue_count[b] + 1;
-            endif;
-          endif;
-        endif;
-      endfor;
-    endif;
-  endfor;
-
-  -- P3: cache lookup, equal-key merge, key store
-  undefine n.p4;
-  n.p4.valid := false;
-  if !hold then
-    if s.p3.valid then
-      slot := s.p3.slot;
-      any := false;
-      for l: Lane do
-        k := s.p3.keys[l];
-        n.rob[slot].lanes[l].key := k;
-        hit := false;
-        for c: 0..CACHE_ENTRIES-1 do
-          if s.cache[c].valid then
-            if s.cache[c].key = k then
-              hit := true;
-              n.rob[slot].lanes[l].state := DONE;
-              n.rob[slot].lanes[l].result := s.cache[c].result;
-            endif;
+        k := key_of(keyset, l);
+        n.p3.keys[l] := k;
+        n.keystore[slot][l] := k;
+        cache_lookup(s, k, hit, r);
+        n.p3.hit[l] := hit;
+        if hit then n.p3.outcome[l] := r; else undefine n.p3.outcome[l]; endif;
+        n.p3.leader[l] := l;
+        for j: Lane do
+          if j < l & n.p3.leader[l] = l then
+            if key_of(keyset, j) = k then n.p3.leader[l] := j; endif;
           endif;
         endfor;
-        if !hit then
-          for j: Lane do
-            if j < l & n.rob[slot].lanes[l].state = PIPE then
-              if s.p3.keys[j] = k then
-                n.rob[slot].lanes[l].state := FOLLOW;
-                n.rob[slot].lanes[l].leader := j;
-              endif;
-            endif;
-          endfor;
-        endif;
-        if n.rob[slot].lanes[l].state = PIPE then
-          n.rob[slot].lanes[l].state := BANK;
-          n.p4.to_bank[l] := true;
-          any := true;
-        else
-          n.p4.to_bank[l] := false;
-        endif;
-      endfor;
-      if any then
-        n.p4.valid := true;
-        n.p4.slot := slot;
-      else
-        undefine n.p4;
-        n.p4.valid := false;
-      endif;
-    endif;
-  endif;
-
-  -- P0 to P3 advance unless held
-  if !hold then
-    if s.p2.valid then
-      n.p3.valid := true;
-      n.p3.slot := s.p2.slot;
-      for l: Lane do
-        n.p3.keys[l] := key_of(keyset, l);
       endfor;
       assert n.expect_count < ROB_GROUPS "expect overflow";
       n.expect[n.expect_count] := n.p3.keys;
@@ -591,54 +653,38 @@ begin
     n.p1 := s.p0;
   endif;
 
-  -- Input: take a group into P0 or the input buffer
-  accepted := offer & s.win_ready;
-  if accepted then
-    assert s.rob_used < ROB_GROUPS "win_ready high with the reorder buffer full";
-    new_slot := (s.rob_head + s.rob_used) % ROB_GROUPS;
-    n.rob[new_slot].used := true;
-    for l: Lane do
-      n.rob[new_slot].lanes[l].state := PIPE;
-    endfor;
-    n.rob_used := n.rob_used + 1;
+  -- Load P0 and the spare entry
+  tail := (s.head + s.used + ROB_GROUPS - (s.output_full ? 1 : 0)) % ROB_GROUPS;
+  p0_free := !s.p0.valid | !stall;
+  if offer then
+    assert s.win_ready "group offered without win_ready";
+    assert s.used < ROB_GROUPS "win_ready high with the reorder buffer full";
   endif;
-  if !hold then
-    if s.input_count > 0 then
+  if p0_free then
+    assert !(s.spare.valid & offer) "input group lost";
+    if s.spare.valid then
+      n.p0 := s.spare;
+    elsif offer then
       n.p0.valid := true;
-      n.p0.slot := s.input[0];
-      for i: 0..INPUT_DEPTH-2 do
-        if i + 1 < s.input_count then n.input[i] := s.input[i + 1]; endif;
-      endfor;
-      undefine n.input[INPUT_DEPTH - 1];
-      n.input_count := s.input_count - 1;
-      if accepted then
-        n.input[n.input_count] := new_slot;
-        n.input_count := n.input_count + 1;
-      endif;
-    elsif accepted then
-      n.p0.valid := true;
-      n.p0.slot := new_slot;
+      n.p0.slot := tail;
     else
       clear_stage(n.p0);
     endif;
-  elsif accepted then
-    assert s.input_count < INPUT_DEPTH "input buffer overflow";
-    n.input[s.input_count] := new_slot;
-    n.input_count := s.input_count + 1;
+    clear_stage(n.spare);
+  elsif offer then
+    assert !s.spare.valid "input buffer overflow";
+    n.spare.valid := true;
+    n.spare.slot := tail;
   endif;
 
-  -- Register win_ready from the state at the start of the cycle
-  n.win_ready := ROB_GROUPS - s.rob_used >= 2 & s.input_count = 0;
+  -- Count groups from acceptance until they leave on res_*
+  n.used := s.used + (offer ? 1 : 0) - (leave ? 1 : 0);
 
-  -- Write completed lookups into the recent-key cache
-  if walk_done then
-    cache_write(n, walk_key, walk_result);
-  endif;
-  for b: Bank do
-    if bank_done[b] then
-      cache_write(n, bank_key[b], bank_result[b]);
-    endif;
-  endfor;
+  -- Raise win_ready only if this cycle's group and the next one both fit
+  worst := (s.p0.valid ? 1 : 0) + (s.spare.valid ? 1 : 0) + (s.win_ready ? 1 : 0);
+  if s.p0.valid & !stall then worst := worst - 1; endif;
+  if FAULT = 4 then worst := 0; endif;
+  n.win_ready := worst <= 1 & s.used <= ROB_GROUPS - 2;
 
   s := n;
 end;
@@ -650,7 +696,7 @@ begin
   y := x;
   for cycle: 1..DRAIN_CYCLES do
     if drained(y) then return true; endif;
-    clock(y, false, 0, y.output, y.request, y.outstanding_count > (y.request ? 1 : 0));
+    clock(y, false, 0, y.output_full, y.request, at_top(y) > 0);
   endfor;
   return drained(y);
 end;
@@ -658,57 +704,67 @@ end;
 ruleset offer: boolean; keyset: 0..KEY_SETS-1; res_ready: boolean; req_ready: boolean; respond: boolean do
 rule "cycle"
   -- Skip inputs that the cycle ignores, so every successor is generated once
-  (!offer | part.win_ready) & (!res_ready | part.output) & (!req_ready | part.request)
-  & (!respond | part.outstanding_count > (part.request ? 1 : 0))
-  & (keyset = 0 | (part.p2.valid & !held(part)))
+  (!offer | part.win_ready) & (!res_ready | part.output_full) & (!req_ready | part.request)
+  & (!respond | at_top(part) > 0)
+  & (keyset = 0 | (part.p2.valid & !stalled(part)))
 ==>
 begin
   clock(part, offer, keyset, res_ready, req_ready, respond);
 end;
 end;
 
--- Table write, taken only while the partition is drained
+-- A cycle with a table write and tbl_flush, taken only while the partition is idle
 rule "table write"
-  TABLE_WRITES & drained(part)
+  TABLE_WRITES & part.used = 0
 ==>
 begin
+  clock(part, false, 0, false, false, false);
   part.version := 1 - part.version;
   if FAULT != 1 then
     cache_clear(part);
   endif;
 end;
 
-invariant "walk owns its slot"
-  forall i: 0..WALK_QUEUE_DEPTH-1 do
-    i < part.walk_count -> (part.rob[part.walk_queue[i].slot].used & part.rob[part.walk_queue[i].slot].lanes[part.walk_queue[i].lane].state = WALK)
-  endforall;
+invariant "accepted groups are counted"
+  part.used = groups_held(part);
 
-invariant "walks outstanding"
-  part.outstanding_count <= WALKS;
+invariant "idle means drained"
+  part.used = 0 -> drained(part);
+
+invariant "no key twice in the cache"
+  forall c: 0..CACHE_ENTRIES-1 do forall d: 0..CACHE_ENTRIES-1 do
+    (c < d & part.cache[c].valid & part.cache[d].valid) -> part.cache[c].key != part.cache[d].key
+  endforall endforall;
 
 invariant "drains"
   drains(part);
 
 cover "bank queue full"
-  exists b: Bank do part.queue_count[b] = BANK_QUEUE_DEPTH endexists;
-
--- A hold meets a new group only at BANK_QUEUE_DEPTH = 2 at this size, so the deeper run does not cover this
-cover "input buffer used"
-  BANK_QUEUE_DEPTH > 2 | part.input_count > 0;
-
-cover "reorder buffer full"
-  part.rob_used = ROB_GROUPS;
-
-cover "walks outstanding"
-  part.outstanding_count = WALKS;
+  exists b: Bank do part.count[b] = QUEUE_ENTRIES endexists;
 
 cover "hold"
-  exists b: Bank do part.queue_count[b] > BANK_QUEUE_DEPTH - LANES endexists;
+  stalled(part);
+
+cover "spare entry used"
+  ROB_GROUPS < 4 | part.spare.valid;
+
+cover "reorder buffer full"
+  part.used = ROB_GROUPS;
+
+cover "walks outstanding"
+  part.fifo_count = WALKS;
 
 cover "follow"
-  exists sl: Slot do exists l: Lane do part.rob[sl].used & part.rob[sl].lanes[l].state = FOLLOW endexists endexists;
+  exists s: Slot do exists l: Lane do part.rob[s].live & part.rob[s].lanes[l].state = FOLLOW endexists endexists;
 
 cover "hop-limited"
-  exists sl: Slot do exists l: Lane do
-    part.rob[sl].used & part.rob[sl].lanes[l].state = DONE & part.rob[sl].lanes[l].result = 1
+  KEYS < 3 | exists s: Slot do exists l: Lane do
+    part.rob[s].live & part.rob[s].lanes[l].state = DONE & part.rob[s].lanes[l].result = 1
   endexists endexists;
+
+cover "cache hit"
+  part.p3.valid & exists l: Lane do part.p3.hit[l] endexists;
+
+-- Two banks finish lookups in one cycle, so one of them is not offered to the cache
+cover "cache offer dropped"
+  KEYS < 3 | forall b: Bank do part.p5[b].valid & bank_completes(part, b) endforall;

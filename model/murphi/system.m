@@ -6,8 +6,10 @@ const
   ROB_SLOTS: 2;
   WALKS: 2;
   REQUEST_DEPTH: 2;
-  COLLECT_DEPTH: 2;
-  IN_FLIGHT: 6;
+  BUFFER_DEPTH: 2;
+  RECORD_GROUPS: 2;
+  IN_FLIGHT: 8;
+  RECORDS: 8;
   KEYS: 3;
   FIRST_KEY: 1;
   KEY_CHOICES: 2;
@@ -18,13 +20,13 @@ const
   RESULTS: 7;
   DRAIN_CYCLES: 48;
   OUTPUT_STALLS: false;
-
-  -- The drain check takes about 14 minutes, so normal runs rely on rumur's stuttering deadlock check
+  HOME_IN_ORDER: false;
   DRAIN_CHECK: false;
 
   -- Fault switch, 0 in normal runs. The make fragment sets it to show that each check can fail: 1 freezes the
-  -- round-robin pointer, 2 lets a request pass the head of its queue, 3 takes a group when partition 0 has a result, 4 never
-  -- issues a last hop.
+  -- round-robin pointer, 2 shares a read between requests for one macro rather than one entry, 3 takes a group when
+  -- partition 0 has a result, 4 never issues a last hop, 5 raises res_ready without counting a result that may
+  -- arrive in this cycle, 6 sends a record while the skid register is full.
   FAULT: 0;
 
 type
@@ -34,7 +36,8 @@ type
   Key: 0..KEYS-1;
   Home: 0..HOMES-1;
   Ptr: 0..OVF_ENTRIES-1;
-  Hops: 1..HOP_LIMIT;
+  HopCount: 0..HOP_LIMIT-1;
+  PartSet: array [Part] of boolean;
 
   -- 0 absent, 1 hop-limited, 2 + n found at entry n
   Result: 0..RESULTS-1;
@@ -44,67 +47,96 @@ type
     key: Key;
     chain: boolean;
     ptr: Ptr;
+    sensitive: boolean;
   end;
 
-  WindowState: enum { HOME, WALK, DONE };
+  WindowState: enum { HOME, WAIT, HOP, DONE };
 
   Window: record
+    live: boolean;
     state: WindowState;
     key: Key;
     result: Result;
+    walk_ptr: Ptr;
+    walk_hops: HopCount;
   end;
 
-  Walk: record
+  Hop: record
     slot: Slot;
     ptr: Ptr;
-    hops: Hops;
+    hops: HopCount;
   end;
 
   Answer: record
+    valid: boolean;
     key: Key;
     result: Result;
   end;
 
   Partition: record
+    win_ready: boolean;
+    used: 0..ROB_SLOTS;
     rob: array [Slot] of Window;
-    rob_used: array [Slot] of boolean;
-    rob_head: Slot;
-    rob_count: 0..ROB_SLOTS;
-    walk_queue: array [0..ROB_SLOTS-1] of Walk;
-    walk_count: 0..ROB_SLOTS;
+    head: Slot;
     request: boolean;
-    outstanding: array [0..WALKS-1] of Walk;
-    outstanding_count: 0..WALKS;
-    result_valid: boolean;
-    result: Answer;
+    fifo: array [0..WALKS-1] of Hop;
+    fifo_count: 0..WALKS;
+    response_valid: boolean;
+    response_ptr: Ptr;
+    output: Answer;
   end;
 
   Read: record
     valid: boolean;
-    part: Part;
+    parts: PartSet;
     ptr: Ptr;
   end;
 
   Response: record
     valid: boolean;
-    entry: Entry;
     ptr: Ptr;
+  end;
+
+  OutputRecord: record
+    part: Part;
+    key: Key;
+    result: Result;
+  end;
+
+  RecordGroup: record
+    pending: PartSet;
+    fields: array [Part] of Answer;
   end;
 
   System: record
     part: array [Part] of Partition;
+
+    -- Overflow arbiter
     req_ready: array [Part] of boolean;
     req_queue: array [Part] of array [0..REQUEST_DEPTH-1] of Ptr;
     req_count: array [Part] of 0..REQUEST_DEPTH;
-    priority: array [Macro] of Part;
+    turn: array [Macro] of Part;
     read: array [Macro] of Read;
     response: array [Part] of Response;
+
+    -- Collector
     res_ready: array [Part] of boolean;
-    collect: array [Part] of array [0..COLLECT_DEPTH-1] of Answer;
-    collect_count: array [Part] of 0..COLLECT_DEPTH;
+    input: array [Part] of Answer;
+    buffer: array [Part] of array [0..BUFFER_DEPTH-1] of Answer;
+    buffer_count: array [Part] of 0..BUFFER_DEPTH;
+    record_queue: array [0..RECORD_GROUPS-1] of RecordGroup;
+    record_count: 0..RECORD_GROUPS;
+    out_valid: boolean;
+    out_data: OutputRecord;
+    skid_valid: boolean;
+    skid_data: OutputRecord;
+
+    -- Checks
     head_wait: array [Part] of 0..PARTS-1;
     expect: array [0..IN_FLIGHT-1] of array [Part] of Key;
     expect_count: 0..IN_FLIGHT;
+    records: array [0..RECORDS-1] of OutputRecord;
+    record_total: 0..RECORDS;
   end;
 
 var
@@ -112,13 +144,14 @@ var
 
 -- Table contents
 
-function make_entry(valid: boolean; k: Key; chain: boolean; p: Ptr): Entry;
+function make_entry(valid: boolean; k: Key; chain: boolean; p: Ptr; sensitive: boolean): Entry;
 var e: Entry;
 begin
   e.valid := valid;
   e.key := k;
   e.chain := chain;
   e.ptr := p;
+  e.sensitive := sensitive;
   return e;
 end;
 
@@ -128,18 +161,19 @@ begin
   return 0;
 end;
 
+-- Key 1 is found after one hop and key 2, which is sensitive, after two
 function class_entry(h: Home): Entry;
 begin
-  if h = 0 then return make_entry(true, 0, true, 0); endif;
-  return make_entry(false, 0, true, 1);
+  if h = 0 then return make_entry(true, 0, true, 0, false); endif;
+  return make_entry(false, 0, true, 1, false);
 end;
 
 -- Overflow entries 0 and 2 sit in macro 0, entry 1 in macro 1
 function ovf_entry(p: Ptr): Entry;
 begin
-  if p = 0 then return make_entry(true, 1, false, 0); endif;
-  if p = 1 then return make_entry(true, 0, true, 2); endif;
-  return make_entry(true, 2, false, 0);
+  if p = 0 then return make_entry(true, 1, false, 0, false); endif;
+  if p = 1 then return make_entry(true, 0, true, 2, false); endif;
+  return make_entry(true, 2, false, 0, true);
 end;
 
 function macro_of(p: Ptr): Macro;
@@ -166,6 +200,18 @@ begin
   return 1;
 end;
 
+function sensitive(r: Result): boolean;
+var e: Entry;
+begin
+  if r < 2 then return false; endif;
+  if r < 2 + HOMES then
+    e := class_entry(r - 2);
+  else
+    e := ovf_entry(r - 2 - HOMES);
+  endif;
+  return e.sensitive;
+end;
+
 function key_of(keyset: 0..KEY_SETS-1; p: Part): Key;
 var k: 0..KEY_SETS-1;
 begin
@@ -177,162 +223,157 @@ begin
   return 0;
 end;
 
-function drained(x: System): boolean;
+-- Hops of a partition handed to the top and not yet answered
+function at_top(var x: Partition): 0..WALKS;
+var n: 0..WALKS;
 begin
-  return x.expect_count = 0
+  n := x.fifo_count;
+  if x.request then n := n - 1; endif;
+  if x.response_valid then n := n - 1; endif;
+  return n;
+end;
+
+function drained(var x: System): boolean;
+begin
+  return x.expect_count = 0 & x.record_total = 0
     & (forall p: Part do
-         x.part[p].rob_count = 0 & !x.part[p].result_valid & x.part[p].walk_count = 0
-         & x.part[p].outstanding_count = 0 & !x.part[p].request & x.req_count[p] = 0
-         & !x.response[p].valid & x.collect_count[p] = 0
+         x.part[p].used = 0 & !x.part[p].output.valid & x.part[p].fifo_count = 0 & !x.part[p].request
+         & x.req_count[p] = 0 & !x.response[p].valid & !x.input[p].valid & x.buffer_count[p] = 0
        endforall)
-    & (forall m: Macro do !x.read[m].valid endforall);
-end;
-
-function sent(x: Partition): 0..WALKS;
-begin
-  if x.request then return x.outstanding_count - 1; endif;
-  return x.outstanding_count;
-end;
-
-procedure push_walk(var x: Partition; w: Walk);
-begin
-  assert x.walk_count < ROB_SLOTS "walk queue overflow";
-  x.walk_queue[x.walk_count] := w;
-  x.walk_count := x.walk_count + 1;
+    & (forall m: Macro do !x.read[m].valid endforall)
+    & x.record_count = 0 & !x.out_valid & !x.skid_valid;
 end;
 
 procedure finish(var x: Partition; slot: Slot; r: Result);
 begin
   x.rob[slot].state := DONE;
   x.rob[slot].result := r;
+  undefine x.rob[slot].walk_ptr;
+  undefine x.rob[slot].walk_hops;
+end;
+
+procedure wait_walk(var x: Partition; slot: Slot; p: Ptr; h: HopCount);
+begin
+  x.rob[slot].state := WAIT;
+  x.rob[slot].walk_ptr := p;
+  x.rob[slot].walk_hops := h;
 end;
 
 startstate
 begin
   undefine sys;
   for p: Part do
+    sys.part[p].win_ready := false;
+    sys.part[p].used := 0;
     for slot: Slot do
-      sys.part[p].rob_used[slot] := false;
+      sys.part[p].rob[slot].live := false;
     endfor;
-    sys.part[p].rob_head := 0;
-    sys.part[p].rob_count := 0;
-    sys.part[p].walk_count := 0;
+    sys.part[p].head := 0;
     sys.part[p].request := false;
-    sys.part[p].outstanding_count := 0;
-    sys.part[p].result_valid := false;
-    sys.req_ready[p] := true;
+    sys.part[p].fifo_count := 0;
+    sys.part[p].response_valid := false;
+    sys.part[p].output.valid := false;
+    sys.req_ready[p] := false;
     sys.req_count[p] := 0;
     sys.response[p].valid := false;
-    sys.res_ready[p] := true;
-    sys.collect_count[p] := 0;
+    sys.res_ready[p] := false;
+    sys.input[p].valid := false;
+    sys.buffer_count[p] := 0;
     sys.head_wait[p] := 0;
   endfor;
   for m: Macro do
-    sys.priority[m] := 0;
+    sys.turn[m] := 0;
     sys.read[m].valid := false;
   endfor;
+  sys.record_count := 0;
+  sys.out_valid := false;
+  sys.skid_valid := false;
   sys.expect_count := 0;
+  sys.record_total := 0;
 end;
 
--- One clock cycle. The inputs of the cycle are a group issued to all partitions with its keys, the window whose
--- home read completes in each partition (ROB_SLOTS for none), and whether the collector's output moves.
+-- One clock cycle. The inputs of the cycle are a group offered by the window former with its keys, the window whose
+-- home read completes in each partition (ROB_SLOTS for none), and m_axis_tready.
 procedure clock(var s: System; issue: boolean; keyset: 0..KEY_SETS-1; home0: 0..ROB_SLOTS; home1: 0..ROB_SLOTS;
                 out_ready: boolean);
 var
   n: System;
   home: 0..ROB_SLOTS;
-  w: Walk;
+  slot: Slot;
+  hop: Hop;
   e: Entry;
   k: Key;
-  slot: Slot;
-  granted: array [Part] of boolean;
-  granted_index: array [Part] of 0..REQUEST_DEPTH-1;
-  issued: array [Part] of boolean;
-  index: 0..REQUEST_DEPTH-1;
-  answered: array [Part] of boolean;
+  pick_valid: boolean;
+  pick: Hop;
+  pick_room: boolean;
+  request_free: boolean;
+  leave: boolean;
+  retire: boolean;
+  want: array [Macro] of PartSet;
+  won: array [Macro] of boolean;
+  winner: array [Macro] of Part;
+  share: array [Macro] of PartSet;
+  grant: PartSet;
+  arrive: PartSet;
   candidate: Part;
-  found: boolean;
+  count_next: 0..REQUEST_DEPTH + 1;
+  worst: 0..REQUEST_DEPTH + 1;
+  answered: boolean;
+  head_valid: boolean;
+  heads: array [Part] of Answer;
+  take: boolean;
+  marks: PartSet;
+  any_mark: boolean;
+  from_input: boolean;
+  pop: boolean;
+  push: boolean;
+  buffer_next: 0..BUFFER_DEPTH + 1;
+  send: boolean;
+  chosen: Part;
+  left: PartSet;
+  head_done: boolean;
+  queue_left: 0..RECORD_GROUPS;
+  next_record: OutputRecord;
+  out_pop: boolean;
+  out_next: boolean;
+  skid_next: boolean;
   all_ready: boolean;
-  moves: boolean;
 begin
   n := s;
 
-  -- Collector: take one group when every partition has a result
-  moves := out_ready;
-  for p: Part do
-    if s.collect_count[p] = 0 & !(FAULT = 3 & p > 0) then moves := false; endif;
-  endfor;
-  if moves then
-    assert s.expect_count > 0 "collector output without an issued group";
-    for p: Part do
-      assert s.collect_count[p] > 0 "collector took a group with a result missing";
-      assert s.collect[p][0].key = s.expect[0][p] "result out of window order";
-      assert s.collect[p][0].result = lookup(s.expect[0][p]) "wrong result";
-      for i: 0..COLLECT_DEPTH-1 do
-        if i + 1 < s.collect_count[p] then n.collect[p][i] := s.collect[p][i + 1]; endif;
-      endfor;
-      undefine n.collect[p][COLLECT_DEPTH - 1];
-      n.collect_count[p] := s.collect_count[p] - 1;
-    endfor;
-    for i: 0..IN_FLIGHT-2 do
-      n.expect[i] := s.expect[i + 1];
-    endfor;
-    undefine n.expect[IN_FLIGHT - 1];
-    n.expect_count := s.expect_count - 1;
-  endif;
+  ----------------------------------------------------------------------------------------------------------------
+  -- Partitions
 
-  -- Collector: input registers behind res_ready
   for p: Part do
-    if s.part[p].result_valid & s.res_ready[p] then
-      assert n.collect_count[p] < COLLECT_DEPTH "collector input overflow";
-      n.collect[p][n.collect_count[p]] := s.part[p].result;
-      n.collect_count[p] := n.collect_count[p] + 1;
-      n.part[p].result_valid := false;
-      undefine n.part[p].result;
-    endif;
-    n.res_ready[p] := n.collect_count[p] < COLLECT_DEPTH;
-  endfor;
-
-  -- Partition: take one hop a cycle from the walk queue
-  for p: Part do
-    issued[p] := s.part[p].walk_count > 0 & s.part[p].outstanding_count < WALKS & (!s.part[p].request | s.req_ready[p]);
-    if FAULT = 4 & issued[p] then
-      if s.part[p].walk_queue[0].hops = HOP_LIMIT then issued[p] := false; endif;
-    endif;
-    if issued[p] then
-      w := s.part[p].walk_queue[0];
-      for i: 0..ROB_SLOTS-1 do
-        if i + 1 < s.part[p].walk_count then n.part[p].walk_queue[i] := s.part[p].walk_queue[i + 1]; endif;
-      endfor;
-      undefine n.part[p].walk_queue[s.part[p].walk_count - 1];
-      n.part[p].walk_count := s.part[p].walk_count - 1;
-      n.part[p].outstanding[s.part[p].outstanding_count] := w;
-      n.part[p].outstanding_count := s.part[p].outstanding_count + 1;
-    endif;
-  endfor;
-
-  -- Partition: retire the oldest window to the output register
-  for p: Part do
-    if s.part[p].rob_count > 0 & (!s.part[p].result_valid | s.res_ready[p]) then
-      slot := s.part[p].rob_head;
-      if s.part[p].rob[slot].state = DONE then
-        n.part[p].result_valid := true;
-        n.part[p].result.key := s.part[p].rob[slot].key;
-        n.part[p].result.result := s.part[p].rob[slot].result;
-        undefine n.part[p].rob[slot];
-        n.part[p].rob_used[slot] := false;
-        n.part[p].rob_head := (slot + 1) % ROB_SLOTS;
-        n.part[p].rob_count := n.part[p].rob_count - 1;
+    -- Compare the registered response with the oldest hop
+    if s.part[p].response_valid then
+      assert s.part[p].fifo_count > 0 "hop response without an outstanding hop";
+      hop := s.part[p].fifo[0];
+      assert s.part[p].response_ptr = hop.ptr "hop response out of request order";
+      assert s.part[p].rob[hop.slot].live & s.part[p].rob[hop.slot].state = HOP "hop response for a window that does not walk";
+      k := s.part[p].rob[hop.slot].key;
+      e := ovf_entry(s.part[p].response_ptr);
+      if e.valid & e.key = k then
+        finish(n.part[p], hop.slot, 2 + HOMES + hop.ptr);
+      elsif !e.chain then
+        finish(n.part[p], hop.slot, 0);
+      elsif hop.hops = HOP_LIMIT - 1 then
+        finish(n.part[p], hop.slot, 1);
+      else
+        wait_walk(n.part[p], hop.slot, e.ptr, hop.hops + 1);
       endif;
+      for i: 0..WALKS-1 do
+        if i + 1 < WALKS then n.part[p].fifo[i] := s.part[p].fifo[i + 1]; endif;
+      endfor;
+      undefine n.part[p].fifo[WALKS - 1];
+      n.part[p].fifo_count := s.part[p].fifo_count - 1;
     endif;
-  endfor;
 
-  -- Partition: home reads, in any order between windows
-  for p: Part do
+    -- Complete a home read, in any cycle and any order between windows, for the bank queues
     if p = 0 then home := home0; else home := home1; endif;
     if home < ROB_SLOTS then
       slot := home;
-      assert s.part[p].rob_used[slot] & s.part[p].rob[slot].state = HOME "home read for a window that does not wait";
+      assert s.part[p].rob[slot].live & s.part[p].rob[slot].state = HOME "home read for a window that does not wait";
       k := s.part[p].rob[slot].key;
       e := class_entry(home_of(k));
       if e.valid & e.key = k then
@@ -340,110 +381,127 @@ begin
       elsif !e.chain then
         finish(n.part[p], slot, 0);
       else
-        n.part[p].rob[slot].state := WALK;
-        w.slot := slot;
-        w.ptr := e.ptr;
-        w.hops := 1;
-        push_walk(n.part[p], w);
+        wait_walk(n.part[p], slot, e.ptr, 0);
       endif;
     endif;
-  endfor;
 
-  -- Partition: compare a hop response with the oldest outstanding hop
-  for p: Part do
-    if s.response[p].valid then
-      assert sent(s.part[p]) > 0 "hop response without an outstanding request";
-      w := s.part[p].outstanding[0];
-      assert s.response[p].ptr = w.ptr "hop response out of request order";
-      assert s.part[p].rob_used[w.slot] & s.part[p].rob[w.slot].state = WALK "hop response for a window that does not walk";
-      for i: 0..WALKS-2 do
-        if i + 1 < n.part[p].outstanding_count then
-          n.part[p].outstanding[i] := n.part[p].outstanding[i + 1];
-        endif;
-      endfor;
-      undefine n.part[p].outstanding[n.part[p].outstanding_count - 1];
-      n.part[p].outstanding_count := n.part[p].outstanding_count - 1;
-      k := s.part[p].rob[w.slot].key;
-      e := s.response[p].entry;
-      if e.valid & e.key = k then
-        finish(n.part[p], w.slot, 2 + HOMES + w.ptr);
-      elsif !e.chain then
-        finish(n.part[p], w.slot, 0);
-      elsif w.hops = HOP_LIMIT then
-        finish(n.part[p], w.slot, 1);
-      else
-        w.ptr := e.ptr;
-        w.hops := w.hops + 1;
-        push_walk(n.part[p], w);
-      endif;
-    endif;
-  endfor;
-
-  -- Top: response registers from the macro reads
-  for p: Part do
-    answered[p] := false;
-    undefine n.response[p];
-    n.response[p].valid := false;
-  endfor;
-  for m: Macro do
-    if s.read[m].valid then
-      assert !answered[s.read[m].part] "two responses to one partition in a cycle";
-      answered[s.read[m].part] := true;
-      n.response[s.read[m].part].valid := true;
-      n.response[s.read[m].part].ptr := s.read[m].ptr;
-      n.response[s.read[m].part].entry := ovf_entry(s.read[m].ptr);
-    endif;
-  endfor;
-
-  -- Top: grant one request per macro, round robin over the partitions
-  for p: Part do
-    granted[p] := false;
-  endfor;
-  for m: Macro do
-    undefine n.read[m];
-    n.read[m].valid := false;
-    found := false;
-    for i: 0..PARTS-1 do
-      candidate := (s.priority[m] + i) % PARTS;
-      if !found & !granted[candidate] & s.req_count[candidate] > 0 then
-        index := 0;
-        if FAULT = 2 & s.req_count[candidate] > 1 & macro_of(s.req_queue[candidate][0]) != m then
-          index := 1;
-        endif;
-        if macro_of(s.req_queue[candidate][index]) = m then
-          found := true;
-          granted[candidate] := true;
-          granted_index[candidate] := index;
-          n.read[m].valid := true;
-          n.read[m].part := candidate;
-          n.read[m].ptr := s.req_queue[candidate][index];
-          if FAULT != 1 then
-            n.priority[m] := (candidate + 1) % PARTS;
-          endif;
+    -- Pick the waiting walk of the oldest window and issue its hop while fewer than WALKS are outstanding
+    pick_valid := false;
+    for i: 0..ROB_SLOTS-1 do
+      slot := (s.part[p].head + i) % ROB_SLOTS;
+      if !pick_valid & s.part[p].rob[slot].live then
+        if s.part[p].rob[slot].state = WAIT then
+          pick_valid := true;
+          pick.slot := slot;
+          pick.ptr := s.part[p].rob[slot].walk_ptr;
+          pick.hops := s.part[p].rob[slot].walk_hops;
         endif;
       endif;
     endfor;
+    if FAULT = 4 & pick_valid then
+      if pick.hops = HOP_LIMIT - 1 then pick_valid := false; endif;
+    endif;
+    pick_room := pick_valid & s.part[p].fifo_count < WALKS;
+    request_free := !s.part[p].request | s.req_ready[p];
+    if pick_room & request_free then
+      n.part[p].rob[pick.slot].state := HOP;
+      undefine n.part[p].rob[pick.slot].walk_ptr;
+      undefine n.part[p].rob[pick.slot].walk_hops;
+      n.part[p].fifo[n.part[p].fifo_count] := pick;
+      n.part[p].fifo_count := n.part[p].fifo_count + 1;
+    endif;
+    if request_free then
+      n.part[p].request := pick_room;
+    endif;
+
+    -- Register the top's response
+    n.part[p].response_valid := s.response[p].valid;
+    if s.response[p].valid then
+      assert at_top(s.part[p]) > 0 "response without a request at the top";
+      n.part[p].response_ptr := s.response[p].ptr;
+    else
+      undefine n.part[p].response_ptr;
+    endif;
+
+    -- Retire the oldest window into the output register
+    leave := s.part[p].output.valid & s.res_ready[p];
+    slot := s.part[p].head;
+    retire := false;
+    if s.part[p].rob[slot].live then
+      retire := s.part[p].rob[slot].state = DONE & (!s.part[p].output.valid | s.res_ready[p]);
+    endif;
+    if retire then
+      n.part[p].output.valid := true;
+      n.part[p].output.key := s.part[p].rob[slot].key;
+      n.part[p].output.result := s.part[p].rob[slot].result;
+      undefine n.part[p].rob[slot];
+      n.part[p].rob[slot].live := false;
+      n.part[p].head := (slot + 1) % ROB_SLOTS;
+    elsif s.res_ready[p] then
+      undefine n.part[p].output;
+      n.part[p].output.valid := false;
+    endif;
+    n.part[p].used := s.part[p].used - (leave ? 1 : 0);
+    n.part[p].win_ready := s.part[p].used <= ROB_SLOTS - 2;
   endfor;
 
-  -- Top: request queues behind ovf_req_ready
+  ----------------------------------------------------------------------------------------------------------------
+  -- Overflow arbiter
+
+  -- Offer each queue head to its macro
+  for m: Macro do
+    for p: Part do
+      want[m][p] := s.req_count[p] > 0;
+      if want[m][p] then want[m][p] := macro_of(s.req_queue[p][0]) = m; endif;
+    endfor;
+  endfor;
+
+  -- Grant one partition a macro, round robin from the turn pointer, and serve every partition that asks for the
+  -- same entry with that read
   for p: Part do
-    if granted[p] then
+    grant[p] := false;
+  endfor;
+  for m: Macro do
+    won[m] := false;
+    for i: 0..PARTS-1 do
+      candidate := (s.turn[m] + i) % PARTS;
+      if !won[m] & want[m][candidate] then
+        won[m] := true;
+        winner[m] := candidate;
+      endif;
+    endfor;
+    for p: Part do
+      share[m][p] := false;
+      if won[m] & want[m][p] then
+        share[m][p] := s.req_queue[p][0] = s.req_queue[winner[m]][0] | FAULT = 2;
+      endif;
+      if share[m][p] then grant[p] := true; endif;
+    endfor;
+    if won[m] & FAULT != 1 then
+      n.turn[m] := (winner[m] + 1) % PARTS;
+    endif;
+  endfor;
+
+  -- Update the request queues behind the registered ovf_req_ready
+  for p: Part do
+    arrive[p] := s.part[p].request & s.req_ready[p];
+    count_next := s.req_count[p] + (arrive[p] ? 1 : 0) - (grant[p] ? 1 : 0);
+    assert count_next <= REQUEST_DEPTH "request queue overflow";
+    if grant[p] then
       for i: 0..REQUEST_DEPTH-1 do
-        if i >= granted_index[p] & i + 1 < s.req_count[p] then n.req_queue[p][i] := s.req_queue[p][i + 1]; endif;
+        if i + 1 < s.req_count[p] then n.req_queue[p][i] := s.req_queue[p][i + 1]; endif;
       endfor;
       undefine n.req_queue[p][REQUEST_DEPTH - 1];
-      n.req_count[p] := s.req_count[p] - 1;
     endif;
-    if s.part[p].request & s.req_ready[p] then
-      assert n.req_count[p] < REQUEST_DEPTH "request queue overflow";
-      n.req_queue[p][n.req_count[p]] := s.part[p].outstanding[s.part[p].outstanding_count - 1].ptr;
-      n.req_count[p] := n.req_count[p] + 1;
-      n.part[p].request := false;
+    if arrive[p] then
+      n.req_queue[p][s.req_count[p] - (grant[p] ? 1 : 0)] := s.part[p].fifo[s.part[p].fifo_count - 1].ptr;
     endif;
-    n.req_ready[p] := n.req_count[p] < REQUEST_DEPTH;
+    n.req_count[p] := count_next;
+    worst := s.req_count[p] - (grant[p] ? 1 : 0) + (s.req_ready[p] ? 1 : 0);
+    n.req_ready[p] := worst <= 1;
 
-    -- Round robin over two partitions lets a head lose at most once
-    if s.req_count[p] > 0 & !granted[p] then
+    -- Check that a head loses at most PARTS - 1 times in a row, as round robin allows
+    if s.req_count[p] > 0 & !grant[p] then
       assert s.head_wait[p] < PARTS - 1 "request starved by the arbiter";
       n.head_wait[p] := s.head_wait[p] + 1;
     else
@@ -451,27 +509,199 @@ begin
     endif;
   endfor;
 
-  -- Partition: the issued hop enters the request register
+  -- Read the macros, and load the response registers two cycles after the grant
   for p: Part do
-    if issued[p] then
-      n.part[p].request := true;
+    answered := false;
+    undefine n.response[p];
+    n.response[p].valid := false;
+    for m: Macro do
+      if s.read[m].valid then
+        if s.read[m].parts[p] then
+          assert !answered "two responses to one partition in a cycle";
+          answered := true;
+          n.response[p].valid := true;
+          n.response[p].ptr := s.read[m].ptr;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for m: Macro do
+    undefine n.read[m];
+    n.read[m].valid := won[m];
+    if won[m] then
+      n.read[m].parts := share[m];
+      n.read[m].ptr := s.req_queue[winner[m]][0];
     endif;
   endfor;
 
-  -- Window former: issue a group to every partition at once
+  ----------------------------------------------------------------------------------------------------------------
+  -- Collector
+
+  -- Offer the oldest result of each partition, from the buffer or else the input register
+  head_valid := true;
+  for p: Part do
+    if s.buffer_count[p] > 0 then
+      heads[p] := s.buffer[p][0];
+    else
+      heads[p] := s.input[p];
+    endif;
+    if !heads[p].valid & !(FAULT = 3 & p > 0) then head_valid := false; endif;
+  endfor;
+
+  -- Sort the group's results
+  any_mark := false;
+  for p: Part do
+    marks[p] := false;
+    if heads[p].valid then
+      marks[p] := sensitive(heads[p].result);
+      if marks[p] then any_mark := true; endif;
+    endif;
+  endfor;
+
+  -- Send the first waiting record of the oldest group with records
+  send := s.record_count > 0 & !s.skid_valid;
+  if FAULT = 6 then send := s.record_count > 0; endif;
+  head_done := false;
+  if send then
+    chosen := 0;
+    for j: 0..PARTS-1 do
+      if s.record_queue[0].pending[PARTS - 1 - j] then chosen := PARTS - 1 - j; endif;
+    endfor;
+    next_record.part := chosen;
+    next_record.key := s.record_queue[0].fields[chosen].key;
+    next_record.result := s.record_queue[0].fields[chosen].result;
+    left := s.record_queue[0].pending;
+    left[chosen] := false;
+    head_done := forall p: Part do !left[p] endforall;
+  endif;
+  queue_left := s.record_count - (head_done ? 1 : 0);
+
+  -- Take a group when every partition has one; a group with records also needs room in the record queue
+  take := head_valid & (!any_mark | queue_left != RECORD_GROUPS);
+  if take then
+    assert s.expect_count > 0 "collector took a group that was not issued";
+    for p: Part do
+      assert heads[p].valid "collector took a group with a result missing";
+      assert heads[p].key = s.expect[0][p] "result out of window order";
+      assert heads[p].result = lookup(s.expect[0][p]) "wrong result";
+    endfor;
+    for i: 0..IN_FLIGHT-1 do
+      if i + 1 < IN_FLIGHT then n.expect[i] := s.expect[i + 1]; endif;
+    endfor;
+    undefine n.expect[IN_FLIGHT - 1];
+    n.expect_count := s.expect_count - 1;
+
+    -- Note every record that the group must give, in window order
+    for p: Part do
+      if marks[p] then
+        assert n.record_total < RECORDS "too many records in flight";
+        n.records[n.record_total].part := p;
+        n.records[n.record_total].key := heads[p].key;
+        n.records[n.record_total].result := heads[p].result;
+        n.record_total := n.record_total + 1;
+      endif;
+    endfor;
+  endif;
+
+  -- Update the record queue
+  if send then
+    n.record_queue[0].pending := left;
+  endif;
+  if head_done then
+    n.record_queue[0] := s.record_queue[1];
+    undefine n.record_queue[RECORD_GROUPS - 1];
+  endif;
+  if take & any_mark then
+    assert queue_left < RECORD_GROUPS "record queue overflow";
+    n.record_queue[queue_left].pending := marks;
+    for p: Part do
+      if marks[p] then
+        n.record_queue[queue_left].fields[p] := heads[p];
+      else
+        undefine n.record_queue[queue_left].fields[p];
+      endif;
+    endfor;
+  endif;
+  n.record_count := queue_left + ((take & any_mark) ? 1 : 0);
+
+  -- Update the input registers and buffers behind res_ready
+  for p: Part do
+    from_input := take & s.buffer_count[p] = 0;
+    pop := take & s.buffer_count[p] > 0;
+    push := s.input[p].valid & !from_input;
+    buffer_next := s.buffer_count[p] - (pop ? 1 : 0) + (push ? 1 : 0);
+    assert buffer_next <= BUFFER_DEPTH "collector buffer overflow";
+    if pop then
+      for i: 0..BUFFER_DEPTH-1 do
+        if i + 1 < BUFFER_DEPTH then n.buffer[p][i] := s.buffer[p][i + 1]; endif;
+      endfor;
+      undefine n.buffer[p][BUFFER_DEPTH - 1];
+    endif;
+    if push then
+      n.buffer[p][s.buffer_count[p] - (pop ? 1 : 0)] := s.input[p];
+    endif;
+    n.buffer_count[p] := buffer_next;
+    n.res_ready[p] := buffer_next + ((s.res_ready[p] & FAULT != 5) ? 1 : 0) <= 1;
+
+    if s.part[p].output.valid & s.res_ready[p] then
+      n.input[p] := s.part[p].output;
+    else
+      undefine n.input[p];
+      n.input[p].valid := false;
+    endif;
+  endfor;
+
+  -- Load the output register and its skid register
+  out_pop := s.out_valid & out_ready;
+  if out_pop then
+    assert s.record_total > 0 "record without a sensitive window";
+    assert s.out_data.part = s.records[0].part & s.out_data.key = s.records[0].key
+           & s.out_data.result = s.records[0].result "record out of order";
+    for i: 0..RECORDS-1 do
+      if i + 1 < RECORDS then n.records[i] := n.records[i + 1]; endif;
+    endfor;
+    undefine n.records[RECORDS - 1];
+    n.record_total := n.record_total - 1;
+  endif;
+  if !s.out_valid | out_pop then
+    out_next := s.skid_valid | send;
+    skid_next := s.skid_valid & send;
+  else
+    out_next := true;
+    skid_next := s.skid_valid | send;
+  endif;
+  assert !(send & s.skid_valid & s.out_valid & !out_pop) "record lost at the output";
+  if (!s.out_valid | out_pop) & out_next then
+    if s.skid_valid then n.out_data := s.skid_data; else n.out_data := next_record; endif;
+  elsif !out_next then
+    undefine n.out_data;
+  endif;
+  if send & !((!s.out_valid | out_pop) & !s.skid_valid) then
+    n.skid_data := next_record;
+  elsif !skid_next then
+    undefine n.skid_data;
+  endif;
+  n.out_valid := out_next;
+  n.skid_valid := skid_next;
+
+  ----------------------------------------------------------------------------------------------------------------
+  -- Deal a group to every partition at once, only while every win_ready is high
+
   all_ready := issue;
   for p: Part do
-    if s.part[p].rob_count = ROB_SLOTS then all_ready := false; endif;
+    if !s.part[p].win_ready then all_ready := false; endif;
   endfor;
   if all_ready then
-    assert n.expect_count < IN_FLIGHT "too many groups in flight";
+    assert s.expect_count < IN_FLIGHT "too many groups in flight";
     for p: Part do
-      slot := (s.part[p].rob_head + s.part[p].rob_count) % ROB_SLOTS;
-      assert !s.part[p].rob_used[slot] "slot taken twice";
-      n.part[p].rob_used[slot] := true;
+      assert s.part[p].used < ROB_SLOTS "win_ready high with the reorder buffer full";
+      slot := (s.part[p].head + s.part[p].used - (s.part[p].output.valid ? 1 : 0)) % ROB_SLOTS;
+      assert !s.part[p].rob[slot].live "slot taken twice";
+      n.part[p].rob[slot].live := true;
       n.part[p].rob[slot].state := HOME;
       n.part[p].rob[slot].key := key_of(keyset, p);
-      n.part[p].rob_count := n.part[p].rob_count + 1;
+      undefine n.part[p].rob[slot].result;
+      n.part[p].used := n.part[p].used + 1;
       n.expect[n.expect_count][p] := key_of(keyset, p);
     endfor;
     n.expect_count := n.expect_count + 1;
@@ -480,20 +710,20 @@ begin
   s := n;
 end;
 
--- Drain with no new groups, home reads oldest first, and the collector output never waiting
-function oldest_home(x: Partition): 0..ROB_SLOTS;
+-- Drain with no new groups, home reads oldest first, and m_axis_tready high
+function oldest_home(var x: Partition): 0..ROB_SLOTS;
 var slot: Slot;
 begin
   for i: 0..ROB_SLOTS-1 do
-    slot := (x.rob_head + i) % ROB_SLOTS;
-    if i < x.rob_count then
+    slot := (x.head + i) % ROB_SLOTS;
+    if x.rob[slot].live then
       if x.rob[slot].state = HOME then return slot; endif;
     endif;
   endfor;
   return ROB_SLOTS;
 end;
 
-function drains(x: System): boolean;
+function drains(var x: System): boolean;
 var y: System;
 begin
   y := x;
@@ -506,12 +736,14 @@ end;
 
 ruleset issue: boolean; keyset: 0..KEY_SETS-1; home0: 0..ROB_SLOTS; home1: 0..ROB_SLOTS; out_ready: boolean do
 rule "cycle"
-  (keyset = 0 | issue) & (out_ready | OUTPUT_STALLS)
-  & (home0 = ROB_SLOTS | (sys.part[0].rob_used[home0] & sys.part[0].rob[home0].state = HOME))
-  & (home1 = ROB_SLOTS | (sys.part[1].rob_used[home1] & sys.part[1].rob[home1].state = HOME))
+  (keyset = 0 | issue) & (!out_ready | (OUTPUT_STALLS & sys.out_valid))
+  & (home0 = ROB_SLOTS | (sys.part[0].rob[home0].live & sys.part[0].rob[home0].state = HOME))
+  & (home1 = ROB_SLOTS | (sys.part[1].rob[home1].live & sys.part[1].rob[home1].state = HOME))
+  & (!HOME_IN_ORDER | ((home0 = ROB_SLOTS | home0 = oldest_home(sys.part[0]))
+                       & (home1 = ROB_SLOTS | home1 = oldest_home(sys.part[1]))))
 ==>
 begin
-  clock(sys, issue, keyset, home0, home1, out_ready);
+  clock(sys, issue, keyset, home0, home1, out_ready | !OUTPUT_STALLS);
 end;
 end;
 
@@ -522,17 +754,29 @@ cover "both partitions request one macro"
   sys.req_count[0] > 0 & sys.req_count[1] > 0
   & macro_of(sys.req_queue[0][0]) = macro_of(sys.req_queue[1][0]);
 
+cover "one read serves both partitions"
+  exists m: Macro do sys.read[m].valid & forall p: Part do sys.read[m].parts[p] endforall endexists;
+
 cover "both macros read"
   sys.read[0].valid & sys.read[1].valid;
 
 cover "two hops outstanding"
-  exists p: Part do sys.part[p].outstanding_count = WALKS endexists;
+  exists p: Part do sys.part[p].fifo_count = WALKS endexists;
 
 cover "request queue full"
-  exists p: Part do sys.req_count[p] = REQUEST_DEPTH endexists;
+  KEY_CHOICES < 2 | exists p: Part do sys.req_count[p] = REQUEST_DEPTH endexists;
+
+cover "collector buffer full"
+  exists p: Part do sys.buffer_count[p] = BUFFER_DEPTH endexists;
 
 cover "collector waits for one partition"
-  (sys.collect_count[0] = 0) != (sys.collect_count[1] = 0);
+  (sys.buffer_count[0] = 0 & !sys.input[0].valid) != (sys.buffer_count[1] = 0 & !sys.input[1].valid);
+
+cover "record queue full"
+  sys.record_count = RECORD_GROUPS;
+
+cover "skid register used"
+  !OUTPUT_STALLS | sys.skid_valid;
 
 cover "second hop"
-  exists p: Part do sys.part[p].outstanding_count > 0 & sys.part[p].outstanding[0].hops = 2 endexists;
+  exists p: Part do sys.part[p].fifo_count > 0 & sys.part[p].fifo[0].hops = 1 endexists;

@@ -70,8 +70,8 @@ Put `build/` on a link to a folder outside the checkout if you want results to s
   against 113,000, because the key store and reorder buffer hold more than the plan counted.
 - Throughput meets 6.5 windows a cycle with little margin (6.515). Repeated keys that wait for one chain walk each walk
   again, because the recent-key cache is filled only when a walk ends.
-- The partition RTL differs from the model-checked rules in seven points, listed under 'As built' in the
-  specification's lookup partition section. The Murphi models have not yet been brought in line with the RTL.
+- The Murphi models were written before the RTL and then brought in line with the RTL's rules; they pass and found
+  no fault. Output stalls are checked with one key only, and the request queue cannot overflow at the models' size.
 - The RTL does not yet compile in Icarus (unpacked array ports and constant selects), so the four-state simulation
   is not run.
 - The bench does not reach counter saturation. The frame and row wrap at 65,536 has its own run (`+test=wrap`), which
