@@ -33,7 +33,9 @@ The design is not signed off. It has reached placement at both levels, and the o
 
 The bench figures come from `signoff run signoff/pcl_top.toml --only lock,design,bench`, which passed all nine runs;
 mutants reach 27 of 30 and 17 of 20 in control logic at the top, 28 and 18 in the partition, and coverage is 99.7% of
-lines and 98.9% of branches ([runs/bench_1.rst](runs/bench_1.rst)).
+lines and 98.9% of branches ([runs/bench_1.rst](runs/bench_1.rst)). They were measured on commit 0831f94; the
+placement figures come from the flow runs recorded in runs/, on the RTL of commit 979a29c, which differs from the
+current RTL only in how the hash masks are stored.
 Timing figures use estimated wires and ideal clocks, and every path through an SRAM rests on the kit's typical-only
 model, so they are estimates.
 
@@ -46,7 +48,7 @@ project's sign-off. `rumur` (Debian package) is needed only for `make model`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs (about 17 minutes on 15 cores): model tests and case check, bench and mutants on both levels, the partition flow through placement with the floorplan check, and the early constraint runs of both levels |
-| `make model` | the Murphi models of the lookup ordering, outside CI (about 11 minutes) |
+| `make model` | the Murphi models of the lookup ordering, outside CI (about 13 minutes) |
 | `make part-place top-place` | synthesis, floorplan, power grid and placement of both levels |
 | `make part-timing top-timing` | placed timing of both levels in every mode |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers and scan flops of both placed levels |
@@ -68,8 +70,9 @@ Put `build/` on a link to a folder outside the checkout if you want results to s
   not done yet. `signoff run` has been run only with `--only lock,design,bench`, `--only mutants` and `--early`.
 - The partition is about twice its planned size (48,617 cells against 24,000), and the whole block about 216,000 cells
   against 113,000, because the key store and reorder buffer hold more than the plan counted.
-- Throughput meets 6.5 windows a cycle with little margin (6.515). Repeated keys that wait for one chain walk each walk
-  again, because the recent-key cache is filled only when a walk ends.
+- Throughput meets 6.5 windows a cycle with little margin (6.515). A likely cause, argued from the RTL and not
+  measured, is that repeated keys waiting behind one chain walk each walk again, because the recent-key cache is
+  filled only when a walk ends.
 - The Murphi models were written before the RTL and then brought in line with the RTL's rules; they pass and found
   no fault. Output stalls are checked with one key only, and the request queue cannot overflow at the models' size.
 - The RTL does not yet compile in Icarus (unpacked array ports and constant selects), so the four-state simulation
