@@ -34,8 +34,8 @@ The design is not signed off. It has reached placement at both levels, and the o
 The bench figures come from `signoff run signoff/pcl_top.toml --only lock,design,bench`, which passed all nine runs;
 mutants reach 27 of 30 and 17 of 20 in control logic at the top, 28 and 18 in the partition, and coverage is 99.7% of
 lines and 98.9% of branches ([runs/bench_1.rst](runs/bench_1.rst)). They were measured on commit 0831f94; the
-placement figures come from the flow runs recorded in runs/, on the RTL of commit 979a29c, which differs from the
-current RTL only in how the hash masks are stored.
+placement figures come from the flow runs recorded in runs/, made on the partition and top RTL of commits 979a29c
+and 346f335, which differ only in how the hash masks are stored.
 Timing figures use estimated wires and ideal clocks, and every path through an SRAM rests on the kit's typical-only
 model, so they are estimates.
 
