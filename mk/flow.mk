@@ -65,6 +65,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.inputs
 build/$(1)/scan_chains.tsv: build/$(1)/3_place.odb
 
 build/$(1)/4_cts.inputs: build/$(1)/3_place.odb $(FLOW_COMMON) $(firstword $(wildcard flow/$(1)/cts.tcl) flow/lib/cts.tcl) flow/$(1)/route.tcl \
+    flow/lib/clock_balance.tcl \
     constraints/$(1).sdc flow-force
 	$$(hash_inputs)
 

@@ -28,8 +28,17 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# Gated branches and leaves that the tree builder left early are delayed toward the mean, so that
+# port registers stay within the port skew limit
+source flow/lib/clock_balance.tcl
+balance_clock_branches $clock_balance_limit $clock_balance_gate_buffer $clock_balance_leaf_buffer \
+  $clock_balance_rounds
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
 # Repair at both corners, with the scan pins free so that shift paths get hold repair too
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

@@ -23,7 +23,7 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 estimate_parasitics -global_routing
 if {![info exists route_repair] || $route_repair} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   detailed_placement

@@ -45,7 +45,9 @@ set pin_span 0.85
 set strap_pitch 5.4
 
 # Placement
-set place_density 0.62
+# At 0.62 the logic crowded the pin half of the core and left its south-west corner empty, and
+# detailed routing spent its rounds on M2 and M3 spacing there; 0.55 spreads it further
+set place_density 0.55
 # Setup repair at placement only sizes and swaps cells on the worst path; buffering waits for the tree
 set place_repair_timing {-sequence sizeup,swap,vt_swap -repair_tns 0 -skip_last_gasp -max_passes 200}
 
