@@ -37,9 +37,84 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
   [$gate findITerm CLK] disconnect
   lappend root_gates $gate
 }
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocked the line buffers ahead of
+# the registers that drive their addresses (setup -87 ps at the read address). Their clock pins come
+# off for the tree builder and then hang on the nearest leaf of their own gate's tree.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      lappend sram_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+if {![llength $sram_clocks]} {
+  error "cts: no SRAM clock pin found"
+}
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets -dont_use_dummy_load
+
+# Leaf nets below a clock net: nets that drive a register or gate rather than another tree buffer
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [net_sinks $net] {
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "cts: clock net $net_name of [[$iterm getInst] getName] is gone after the tree"
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best $net
+  set best_distance ""
+  foreach leaf [leaf_nets $net] {
+    set driver [driver_iterm $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [inst_center [$driver getInst]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance eq "" ? 0 : $best_distance / double($dbu)}]]
+}
 
 # The trunk runs from a root buffer at the port up the spine to each root gate, with repeaters at
 # most a set distance apart and the same number of them on every branch

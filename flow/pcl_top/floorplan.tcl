@@ -77,12 +77,13 @@ foreach column [list $column_a $column_b] x [list $line_x_a $line_x_b] orientati
   }
 }
 
-# Overflow macros north and south of the middle on the spine's east side, pins facing the middle of the spine
+# Overflow macros at the north and south ends of the spine's east side, pins facing the middle of
+# the spine, with the arbiter and the collector between them
 lassign [master_size fakeram_256x128] overflow_width overflow_height
 set overflow [instances_of fakeram_256x128]
 set overflow_x [expr {floor(($spine_x1 - $pin_channel - [lindex $macro_halo 0] - $overflow_width) / $site_width) * $site_width}]
-set north_overflow_y [snap [expr {$middle_y + $overflow_gap / 2.0}] 2.16]
-set south_overflow_y [expr {floor(($middle_y - $overflow_gap / 2.0 - $overflow_height) / 2.16) * 2.16}]
+set north_overflow_y [expr {floor(($die_height - $edge_margin - $overflow_end_margin - $overflow_height) / 2.16) * 2.16}]
+set south_overflow_y [snap [expr {$edge_margin + $overflow_end_margin}] 2.16]
 place_macro -macro_name [lindex $overflow 0] -location [list $overflow_x $north_overflow_y] -orientation R0
 place_macro -macro_name [lindex $overflow 1] -location [list $overflow_x $south_overflow_y] -orientation R0
 

@@ -35,7 +35,10 @@ set partition_halo {1.08 1.08}
 set pin_channel 4.0
 set line_gap 1.08
 set former_width 14.0
-set overflow_gap 30.0
+# The overflow macros stand at the spine's north and south ends, this far inside the core. Wires
+# from the partition pins to the middle are fewest there, while beside the middle their M1 to M4
+# obstructions left the east half of the spine short of vertical tracks (555 overflow).
+set overflow_end_margin 12.0
 set pin_layers_side {M4 M6}
 set pin_layers_south {M5 M7}
 
