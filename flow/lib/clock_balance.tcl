@@ -58,14 +58,11 @@ proc mean_arrival {pins} {
 }
 
 # The new buffer's output net is a clock net, routed on the clock layers
-proc mark_clock_buffer {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "clock balance: buffer $name not found after insertion"
-  }
+proc mark_clock_buffer {buffer} {
+  set inst [sta::sta_to_db_inst $buffer]
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
-    error "clock balance: buffer $name drives no net"
+    error "clock balance: buffer [$inst getName] drives no net"
   }
   $net setSigType CLOCK
   return [$net getName]
@@ -113,7 +110,7 @@ proc balance_clock_branches {limit gate_buffer leaf_buffer rounds} {
         }
         # The names given are a prefix, to which the tool appends a number
         set buffer_name [get_full_name $buffer]
-        set net [mark_clock_buffer $buffer_name]
+        set net [mark_clock_buffer $buffer]
         puts [format "clock balance: %s %s %d registers %.1f ps early, round %d, %s drives %s" \
           $stage $name [llength $pins] [expr {-$offset}] $round $buffer_name $net]
       }
