@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/$block/route.tcl
 source flow/lib/stitch.tcl
+source flow/lib/clock_balance.tcl
 open_stage 3_place {slow fast}
 read_constraints func
 set_dont_use $dont_use_cells
@@ -151,13 +152,6 @@ estimate_parasitics -placement
 
 # Mean clock arrival at the slow corner of the top's registers and of the partitions' registers,
 # the latter from the partitions' clock pins and the insertion delay that their views give
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 proc view_insertion {file} {
   set channel [open $file]
   set text [read $channel]
@@ -201,10 +195,17 @@ if {$stages} {
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: %d delay stages, top registers now at %.1f ps" $stages [mean_arrival $top_pins]]
+
+# Gated branches and leaves that the tree builder left early are delayed toward the mean. Without
+# this a collector register was clocked 126 ps ahead of the register that feeds it.
+balance_clock_branches $clock_balance_limit $clock_balance_gate_buffer $clock_balance_leaf_buffer \
+  $clock_balance_rounds
+detailed_placement
+estimate_parasitics -placement
 report_clock_latency
 
 # Repair at both corners, with the scan pins free so that shift paths get hold repair too
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

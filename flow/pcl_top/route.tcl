@@ -13,15 +13,12 @@ set hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.15
-# The spine carries every partition's buses north and south, and global routing leaves overflow on
-# the vertical layers there (12,320 at the first attempt). Routing goes on with it, and detailed
-# routing stops after a fixed number of rounds, so that the first pass reaches a GDS.
-set route_allow_congestion 1
-set route_congestion_iterations 5
-set route_end_iteration 12
-# Each repair step's incremental reroute runs the congestion rounds again, so the first pass repairs
-# at the clock tree stage only
-set route_repair 0
+# Clock branches more than this many ps ahead of the mean register arrival get delay buffers
+set clock_balance_limit 25.0
+set clock_balance_gate_buffer BUFx4_ASAP7_75t_R
+set clock_balance_leaf_buffer BUFx8_ASAP7_75t_R
+set clock_balance_rounds 4
+set slew_margin 20
 
 # Register trunk delay, one stage at the slow corner (ps)
 set register_chain_cell BUFx12_ASAP7_75t_R
