@@ -2,12 +2,13 @@
 # Memory BIST simulation of the top netlist
 
 import argparse
-import hashlib
 import re
 import subprocess
 import sys
 import time
 from pathlib import Path
+
+from verilator_build import build
 
 # Stuck bits: partition instance, macro path inside its block as the RTL names it, word, bit, value, and the
 # MBIST_STATUS fail bit that it must set
@@ -45,34 +46,6 @@ def fault_path(fault, netlists):
             break
     return f"{part}.{path}" if part else path
 
-
-def build(sources, folder, jobs):
-    binary = folder / "obj" / "sim"
-    stamp = folder / "obj" / "sources.sha256"
-    hasher = hashlib.sha256()
-    for path in sources:
-        hasher.update(str(path).encode())
-        hasher.update(path.read_bytes())
-    key = hasher.hexdigest()
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == key:
-        log(f"{binary} is up to date")
-        return binary
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "bist_top_tb", "-j", str(jobs),
-               "--Mdir", str(folder / "obj"), "-o", "sim"] + [str(path) for path in sources]
-    build_log = folder / "build.log"
-    log(f"building bist_top_tb with Verilator, log {build_log}")
-    start = time.time()
-    with build_log.open("w") as handle:
-        handle.write(" ".join(command) + "\n")
-        handle.flush()
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not binary.is_file():
-        subprocess.run(["tail", "-20", str(build_log)])
-        fail(f"Verilator build failed, see {build_log}")
-    stamp.write_text(key)
-    log(f"built in {time.time() - start:.0f} s")
-    return binary
 
 
 def run(binary, folder, name, netlists, period_ns):
@@ -143,7 +116,7 @@ def main():
     log(f"netlists {netlists[0]} and {netlists[1]} (four times)")
     build_folder = Path(f"build/netsim/bist.{args.stage}")
     build_folder.mkdir(parents=True, exist_ok=True)
-    binary = build(sources, build_folder, args.jobs)
+    binary = build(sources, "bist_top_tb", build_folder, args.jobs, "bist_netlist", [Path("tb/pcl_top_ports.svh")])
 
     results = [run(binary, folder, name, netlists, args.period_ns) for name in args.runs]
 

@@ -3,12 +3,13 @@
 
 import argparse
 import csv
-import hashlib
 import re
 import subprocess
 import sys
 import time
 from pathlib import Path
+
+from verilator_build import build
 
 VIEW_COLUMNS = ["chain", "position", "instance", "master", "clock", "kind", "scan_pin", "out_pin", "invert", "length"]
 CHAINS = {"pcl_part": 8, "pcl_top": 32}
@@ -145,37 +146,6 @@ def bypass_lockup(source, target, name):
     log(f"{target}: lockup latch {name} ({match.group(1)}) replaced by a buffer")
 
 
-def digest(paths):
-    hasher = hashlib.sha256()
-    for path in paths:
-        hasher.update(str(path).encode())
-        hasher.update(path.read_bytes())
-    return hasher.hexdigest()
-
-
-def build(sources, top, folder, jobs):
-    binary = folder / "obj" / "sim"
-    stamp = folder / "obj" / "sources.sha256"
-    key = digest(sources)
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == key:
-        log(f"{binary} is up to date")
-        return binary
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", top, "-j", str(jobs), "--Mdir", str(folder / "obj"),
-               "-o", "sim"] + [str(path) for path in sources]
-    build_log = folder / "build.log"
-    log(f"building {top} with Verilator, log {build_log}")
-    start = time.time()
-    with build_log.open("w") as handle:
-        handle.write(" ".join(command) + "\n")
-        handle.flush()
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not binary.is_file():
-        subprocess.run(["tail", "-20", str(build_log)])
-        fail(f"Verilator build failed, see {build_log}")
-    stamp.write_text(key)
-    log(f"built in {time.time() - start:.0f} s")
-    return binary
 
 
 def run(binary, folder, name, cycles, skew_ps, seed):
@@ -346,7 +316,7 @@ def main():
         sources += [Path("tb/models/fakeregfile_64x64.sv"), Path("tb/pcl_tb_pkg.sv"), Path("tb/pcl_tb_tap.sv")]
     sources += netlists + [Path(f"tb/netlist/{BENCH[block]}.sv")]
     build_folder.mkdir(parents=True, exist_ok=True)
-    binary = build(sources, BENCH[block], build_folder, args.jobs)
+    binary = build(sources, BENCH[block], build_folder, args.jobs, "scan_shift", [Path("tb/pcl_top_ports.svh")])
     cycles = longest + FLUSH_CYCLES
     skews = args.skew if block == "pcl_top" else [None]
     runs = {}

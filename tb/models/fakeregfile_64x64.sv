@@ -21,6 +21,46 @@ module fakeregfile_64x64 (
   int fault_value;
   bit fault_on;
 
+  // Netlist simulation may flatten a block into escaped names with / between levels, and prefix
+  // a flattened macro instance with u_, so paths are compared without those differences
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") begin
+        result = {result, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit ends_with(string text, string tail);
+    if (text.len() < tail.len()) begin
+      return 1'b0;
+    end
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic bit names_instance(string path, string wanted);
+    string have;
+    string want;
+    have = plain_path(path);
+    want = plain_path(wanted);
+    if (ends_with(have, want)) begin
+      return 1'b1;
+    end
+    for (int i = 0; i < want.len(); i++) begin
+      if (i == 0 || want[i - 1] == ".") begin
+        if (ends_with(have, {want.substr(0, i - 1), "u_", want.substr(i, want.len() - 1)})) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Arm a stuck bit when +mem_fault names this instance
   initial begin
     fault_on = 1'b0;
@@ -29,11 +69,7 @@ module fakeregfile_64x64 (
     fault_value = 0;
     instance_path = $sformatf("%m");
     if ($value$plusargs("mem_fault=%s", fault_path)) begin
-      if (instance_path.len() >= fault_path.len()) begin
-        if (instance_path.substr(instance_path.len() - fault_path.len(), instance_path.len() - 1) == fault_path) begin
-          fault_on = 1'b1;
-        end
-      end
+      fault_on = names_instance(instance_path, fault_path);
     end
     if (fault_on) begin
       void'($value$plusargs("mem_fault_word=%d", fault_word));

@@ -23,35 +23,8 @@ module pcl_xcheck_tb;
   localparam int ROWS = 3;
   localparam int RECORDS = 64 * ROWS;
 
-  logic          clk;
-  logic          rst_n;
-  logic          s_axis_tvalid;
-  logic          s_axis_tready;
-  logic [63:0]   s_axis_tdata;
-  logic          s_axis_tuser;
-  logic          s_axis_tlast;
-  logic          m_axis_tvalid;
-  logic          m_axis_tready;
-  logic [127:0]  m_axis_tdata;
-  logic          pclk;
-  logic          presetn;
-  logic [11:0]   paddr;
-  logic          psel;
-  logic          penable;
-  logic          pwrite;
-  logic [31:0]   pwdata;
-  logic [31:0]   prdata;
-  logic          pready;
-  logic          pslverr;
-  logic          tck;
-  logic          trst_n;
-  logic          tms;
-  logic          tdi;
-  logic          tdo;
-  logic          tdo_en;
-  logic          scan_en;
-  logic [31:0]   scan_in;
-  logic [31:0]   scan_out;
+  // The path is relative to the repository root, where every bench is compiled
+  `include "tb/pcl_top_ports.svh"
 
   int rst_cycles;
   int preset_cycles;
@@ -68,37 +41,7 @@ module pcl_xcheck_tb;
   int preset_start_ns;
   int trst_start_ns;
 
-  pcl_top dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tuser  (s_axis_tuser),
-    .s_axis_tlast  (s_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tdata  (m_axis_tdata),
-    .pclk          (pclk),
-    .presetn       (presetn),
-    .paddr         (paddr),
-    .psel          (psel),
-    .penable       (penable),
-    .pwrite        (pwrite),
-    .pwdata        (pwdata),
-    .prdata        (prdata),
-    .pready        (pready),
-    .pslverr       (pslverr),
-    .tck           (tck),
-    .trst_n        (trst_n),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .tdo_en        (tdo_en),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  pcl_top dut (.*);
 
   // Run the three clocks with unrelated phases
   initial begin

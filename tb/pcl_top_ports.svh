@@ -1,0 +1,31 @@
+// Signals on the pcl_top ports
+
+logic         clk;
+logic         rst_n;
+logic         s_axis_tvalid;
+logic         s_axis_tready;
+logic [63:0]  s_axis_tdata;
+logic         s_axis_tuser;
+logic         s_axis_tlast;
+logic         m_axis_tvalid;
+logic         m_axis_tready;
+logic [127:0] m_axis_tdata;
+logic         pclk;
+logic         presetn;
+logic [11:0]  paddr;
+logic         psel;
+logic         penable;
+logic         pwrite;
+logic [31:0]  pwdata;
+logic [31:0]  prdata;
+logic         pready;
+logic         pslverr;
+logic         tck;
+logic         trst_n;
+logic         tms;
+logic         tdi;
+logic         tdo;
+logic         tdo_en;
+logic         scan_en;
+logic [31:0]  scan_in;
+logic [31:0]  scan_out;
