@@ -4,6 +4,22 @@ source flow/lib/common.tcl
 source flow/$block/route.tcl
 source flow/lib/stitch.tcl
 source flow/lib/clock_balance.tcl
+
+# Only the top's own clk registers are balanced. The partitions' pins are meant to be early, and
+# the APB and TAP registers are on other clocks.
+proc clock_register_pins {} {
+  global macros
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {[string match u_part* [get_full_name $pin]] || [string match ICG* $master] || $master in $macros} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
 open_stage 3_place {slow fast}
 read_constraints func
 set_dont_use $dont_use_cells
