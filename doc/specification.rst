@@ -817,9 +817,11 @@ about 50 um. The macros block only M1 to M4, so the partition signals cross them
 
 As built, the line buffers stand in two columns of four and three on either side of the window former, and
 every macro column stands 4 um off the partitions' pin edges. Closer than that, the macros' obstructions close
-the M2 to M4 routing to the partition pins. Global routing of the first full pass still overflows on the
-vertical layers in the spine (555 after five rounds with a 0.15 layer adjustment, most on M3, M5 and M7),
-because every partition bus runs north or south along it. The spine is the floorplan's open problem.
+the M2 to M4 routing to the partition pins. The two overflow macros stand at the north and south ends of the
+spine's east side, 12 um inside the core, with the arbiter and the collector between them. The wires from the
+partition pins to the middle of the spine are fewest at its ends, so the macros' obstructions cost the least
+vertical tracks there. Standing beside the middle, they left the spine's east half with 555 overflow in global
+routing, most of it on M3, M5 and M7 between the overflow macros and the collector.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~

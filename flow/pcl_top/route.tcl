@@ -19,6 +19,10 @@ set clock_balance_gate_buffer BUFx4_ASAP7_75t_R
 set clock_balance_leaf_buffer BUFx8_ASAP7_75t_R
 set clock_balance_rounds 4
 set slew_margin 20
+# Hold repair after global routing ran for over 90 minutes at the top without finishing a pass, while
+# the same repair took minutes at the tree stage. The top repairs at the tree stage and after detailed
+# routing only.
+set route_repair 0
 
 # Register trunk delay, one stage at the slow corner (ps)
 set register_chain_cell BUFx12_ASAP7_75t_R
