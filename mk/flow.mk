@@ -8,7 +8,7 @@ FLOW_MODES := func shift capture bist
 FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
 
 .PHONY: part-synth part-floorplan part-place part-timing part-abstract part-cts part-route part-final \
-        top-cts top-route top-final flow-final \
+        part-eco top-cts top-route top-eco top-final flow-final \
         top-synth top-floorplan top-place top-timing \
         flow-place pictures check-floorplan flow-force
 
@@ -86,11 +86,19 @@ build/$(1)/5_2_route.inputs: build/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/lib/rout
 build/$(1)/5_2_route.odb: build/$(1)/5_2_route.inputs
 	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/route_detail.tcl,5_2_route)
 
-build/$(1)/6_final.inputs: build/$(1)/5_2_route.odb $(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/route.tcl constraints/$(1).sdc flow-force
+build/$(1)/5_3_eco.inputs: build/$(1)/5_2_route.odb $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/route.tcl \
+    constraints/$(1).sdc flow-force
+	$$(hash_inputs)
+
+build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.inputs
+	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/eco.tcl,5_3_eco)
+
+build/$(1)/6_final.inputs: build/$(1)/$(FINAL_FROM_$(1)).odb $(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/route.tcl \
+    constraints/$(1).sdc flow-force
 	$$(hash_inputs)
 
 build/$(1)/6_final.odb: build/$(1)/6_final.inputs
-	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/final.tcl,6_final)
+	$$(call run_stage,$(1),FINAL_FROM=$(FINAL_FROM_$(1)) $(OPENROAD) -no_init -exit flow/lib/final.tcl,6_final)
 
 build/$(1)/6_final.v build/$(1)/6_final.def build/$(1)/6_final.spef: build/$(1)/6_final.odb
 
@@ -111,6 +119,11 @@ build/$(1)/3_place.timing.txt: build/$(1)/3_place.timing.inputs
 	@cat $$(foreach mode,$(FLOW_MODES),build/$(1)/3_place.$$(mode).timing.txt) > $$@
 	@cat $$@
 endef
+
+# The routed stage that each block's final stage reads: the top is repaired once more after detailed
+# routing, the partition closes without it
+FINAL_FROM_pcl_part ?= 5_2_route
+FINAL_FROM_pcl_top ?= 5_3_eco
 
 PART_VIEWS := build/pcl_part/pcl_part.lef build/pcl_part/pcl_part_SS.lib build/pcl_part/pcl_part_TT.lib \
     build/pcl_part/pcl_part_FF.lib
@@ -143,9 +156,11 @@ top-timing: build/pcl_top/3_place.timing.txt
 flow-place: part-place top-place
 part-cts: build/pcl_part/4_cts.odb
 part-route: build/pcl_part/5_2_route.odb
+part-eco: build/pcl_part/5_3_eco.odb
 part-final: build/pcl_part/6_final.gds
 top-cts: build/pcl_top/4_cts.odb
 top-route: build/pcl_top/5_2_route.odb
+top-eco: build/pcl_top/5_3_eco.odb
 top-final: build/pcl_top/6_final.gds
 flow-final: part-final top-final
 

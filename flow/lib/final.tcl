@@ -1,8 +1,10 @@
 # Final stage: parasitics, timing and hand-off files
 
+# FINAL_FROM names the routed stage, with or without the post-route repair
+
 source flow/lib/common.tcl
 source flow/$block/route.tcl
-open_stage 5_2_route {slow fast}
+open_stage $::env(FINAL_FROM) {slow fast}
 
 # Hand-off files go out ahead of extraction, which drops the router's patches
 write_db $block_dir/6_final.odb

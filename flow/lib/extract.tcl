@@ -1,0 +1,9 @@
+# Parasitics of a routed stage, in a session of their own, since extraction drops the router's patches
+# from the database in memory. STAGE names the database and SPEF names the file to write.
+
+source flow/lib/common.tcl
+open_stage $::env(STAGE) slow
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(SPEF)
+puts "flow: wrote $::env(SPEF)"
