@@ -120,9 +120,9 @@ build/$(1)/3_place.timing.txt: build/$(1)/3_place.timing.inputs
 	@cat $$@
 endef
 
-# The routed stage that each block's final stage reads: the top is repaired once more after detailed
-# routing, the partition closes without it
-FINAL_FROM_pcl_part ?= 5_2_route
+# The routed stage that each block's final stage reads. Both are repaired once more after detailed
+# routing: the partition's extracted wires left two input ports 8.1 ps short of hold at SS.
+FINAL_FROM_pcl_part ?= 5_3_eco
 FINAL_FROM_pcl_top ?= 5_3_eco
 
 PART_VIEWS := build/pcl_part/pcl_part.lef build/pcl_part/pcl_part_SS.lib build/pcl_part/pcl_part_TT.lib \
