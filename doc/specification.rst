@@ -631,6 +631,22 @@ switching activity from gate-level runs of the bench's idle and workload tests (
 first routing, in the runs folder). Full load is 47.0 mW at TT and 39.5 mW at SS. They are estimates until the
 routed layout replaces them.
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the branches behind clock gates only coarsely, and left whole gated groups
+40 to 50 ps ahead of the other registers. After the tree is built, each gate or leaf whose registers
+arrive on average more than 25 ps ahead of the mean register arrival at SS gets a buffer ahead of it,
+for up to four rounds. This keeps the port registers within the port skew limit of 5% of the period.
+
+At the top, the four root gates hang on a trunk of their own from the clock port, so that the
+partitions' deeper trees see the clock early. A chain of buffers at the port then delays the top's
+register trunk by the difference between the partitions' mean register arrival (their clock pin plus
+the insertion that their timing views give) and the top's. The SRAMs' clock pins are left off while
+the tree is built and then join the nearest leaf of their own gate's tree, because the tree builder
+otherwise gives them a shorter tree of their own and clocks them ahead of the registers that drive
+their addresses.
+
 
 Resets
 ------

@@ -138,4 +138,50 @@ the last column.
      - n/m
      - `pcl_part_route_2.rst <pcl_part_route_2.rst>`_
 
+   * - pcl_top
+     - clock tree, trial, overflow macros at the spine's ends, SRAMs on register leaves, early branches delayed
+     - +0.8
+     - 0
+     - +6.0
+     - n/r
+     - n/r
+     - n/m
+     - `pcl_top_route_2.rst <pcl_top_route_2.rst>`_
+   * - pcl_top
+     - global route, same trial, no repair
+     - -71.6
+     - -6,237
+     - -84.4
+     - 0
+     - n/r
+     - n/m
+     - `pcl_top_route_2.rst <pcl_top_route_2.rst>`_
+   * - pcl_part
+     - clock tree, density 0.55, early branches delayed
+     - +3.2
+     - 0
+     - +8.4
+     - n/r
+     - n/r
+     - n/m
+     - `pcl_part_route_3.rst <pcl_part_route_3.rst>`_
+   * - pcl_part
+     - global route
+     - +0.8
+     - 0
+     - +8.2
+     - 0
+     - n/r
+     - n/m
+     - `pcl_part_route_3.rst <pcl_part_route_3.rst>`_
+   * - pcl_part
+     - detailed route to the end, extracted
+     - +8.3
+     - 0
+     - -8.1
+     - n/r
+     - 0 router violations
+     - n/m
+     - `pcl_part_route_3.rst <pcl_part_route_3.rst>`_
+
 n/m: not measured in that run.
