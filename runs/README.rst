@@ -184,4 +184,32 @@ the last column.
      - n/m
      - `pcl_part_route_3.rst <pcl_part_route_3.rst>`_
 
+   * - pcl_top
+     - clock tree, routed partition's views
+     - -35.8
+     - -45.3
+     - +0.7
+     - n/r
+     - n/r
+     - n/m
+     - `pcl_top_route_3.rst <pcl_top_route_3.rst>`_
+   * - pcl_top
+     - global route, no repair
+     - -95.7
+     - -60,173
+     - -47.8
+     - 0
+     - n/r
+     - n/m
+     - `pcl_top_route_3.rst <pcl_top_route_3.rst>`_
+   * - pcl_top
+     - detailed route to the end, extracted
+     - -92.8
+     - -17,187
+     - -24.4
+     - n/r
+     - 0 router violations
+     - n/m
+     - `pcl_top_route_3.rst <pcl_top_route_3.rst>`_
+
 n/m: not measured in that run.

@@ -1,8 +1,8 @@
 Lookup partition, third pass to a clean route
 =============================================
 
-``make part-final part-abstract`` took the partition from synthesis to its GDS and its three timing
-views on commit 1050dd3, at 8 threads. The run changed three things against the second routing
+``make part-final part-abstract`` took the partition from synthesis to detailed routing on commit
+1050dd3 at 8 threads, and on to its GDS and its three timing views on commit cc8d7c7 at 10 threads. The run changed three things against the second routing
 (`pcl_part_route_2.rst <pcl_part_route_2.rst>`_), each from a report of that run.
 
 .. list-table::

@@ -7,11 +7,11 @@ the table with a non-zero sensitivity code leaves as one 128-bit record, and unk
 built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), placed four times, and a top level
 (`pcl_top`) with the window former, the shared overflow table, the collector, APB, a TAP and memory BIST.
 
-![Placed top level: four partitions around the spine with the line buffers and overflow macros](runs/pcl_top_place_1_small.png)
+![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_3.png)
 
-The design is not signed off. Both levels have scan chains and clock trees. The partition has a GDS from a
-detailed route stopped after two rounds (2,048 router violations left), and the top is globally routed with
-overflow left in its spine. The open items are listed below.
+The design is not signed off. The partition is routed without violations, and its whole sign-off run
+passes every check but those listed in `signoff/pending`. The top is routed from the routed partition's
+views; its timing still misses. The open items are listed below.
 
 ## Targets and results
 
@@ -20,11 +20,12 @@ overflow left in its spine. The open items are listed below.
 | Sustained throughput, random Manhattan layout, table a third full | at least 6.5 windows a cycle | 6.515 | bench run `test=workload` |
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency` |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist` |
-| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items; flow: +9.8 ps setup, +1.3 ps hold | [runs/pcl_part_route_2.rst](runs/pcl_part_route_2.rst) |
-| Setup at SS with OCV, top | 941 ps period | -87.0 ps after the tree | [runs/pcl_top_route_1.rst](runs/pcl_top_route_1.rst) |
-| Detailed routing, partition | no violation | 2,048 after two rounds (a first run reached 0 after eight, its database was lost) | [runs/pcl_part_route_2.rst](runs/pcl_part_route_2.rst) |
-| Global routing, top | no overflow | 555 overflow, vertical layers of the spine | [runs/pcl_top_route_1.rst](runs/pcl_top_route_1.rst) |
-| Partition utilization | 54% | 53% after tree and hold repair | [runs/pcl_part_route_1.rst](runs/pcl_part_route_1.rst) |
+| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 60 of 72 items: hold misses by 8.8 ps at SS at input port `tbl_addr[9]`; setup met | [runs/pcl_part_route_3.rst](runs/pcl_part_route_3.rst) |
+| Setup at SS with OCV, top | 941 ps period | flow after extraction: -92.8 ps setup, -24.4 ps hold, from `u_part1/win_ready` into the window former | [runs/pcl_top_route_3.rst](runs/pcl_top_route_3.rst) |
+| Detailed routing, top | no violation | 0 after 27 rounds (54 min at 12 threads) | [runs/pcl_top_route_3.rst](runs/pcl_top_route_3.rst) |
+| Detailed routing, partition | no violation | 0 after seven rounds; sign-off `routing`, `drc` and `lvs` as in the record | [runs/pcl_part_route_3.rst](runs/pcl_part_route_3.rst) |
+| Global routing, top | no overflow | 0, with the overflow macros at the spine's ends | [runs/pcl_top_route_3.rst](runs/pcl_top_route_3.rst) |
+| Partition utilization | 54% | 53% after tree and hold repair | [runs/pcl_part_route_3.rst](runs/pcl_part_route_3.rst) |
 | Outline | 1.4:1 | 415.4 x 296.7 um, 1.400:1 | [runs/pcl_top_place_1.rst](runs/pcl_top_place_1.rst) |
 | Channels between partitions | at most 12 um | 11.85 um | [runs/pcl_top_place_1.rst](runs/pcl_top_place_1.rst) |
 | Scan chain lengths | within 3% | 1,027 to 1,029 stages (0.19%), walked in the database after the tree | `make check-chains-pcl_top`, [runs/pcl_top_route_1.rst](runs/pcl_top_route_1.rst) |
@@ -75,26 +76,21 @@ it is running: a stage was seen to fail on a line of the edited file after it ha
 
 ## Open items
 
-- `signoff run` has not been run whole on either level yet. On the routed partition the layout and timing groups
-  pass except `electrical` (slew), `routing` and `clocks` (port-register skew 57.6 ps against 47.05 ps), which stand
-  in `signoff/pending` ([runs/pcl_part_route_2.rst](runs/pcl_part_route_2.rst)); `slack` passes 72 of 72
-  items with sign-off's extraction. Earlier runs used `--only lock,design,bench`, `--only mutants`,
-  `--only crossings,structure` (on the placed databases; both pass) and `--early`.
-- The partition's placement crowds its cells into the east half at a density of 0.62, and its router violations sit
-  there. Its slew misses (worst 355.6 ps against 320 ps) wait for repair after routing.
-- The top's register trunk was balanced against the partition's views from its clock tree stage, whose clock arrives
-  about 60 ps later than the routed partition's.
-- The top's spine overflows in global routing (555 after five rounds), because all partition buses run along it. The
-  first pass routes on with the overflow and a fixed number of detailed rounds, so its GDS is expected to carry
-  routing violations. A wider spine or buses spread over M7 above the partitions is the likely cure.
-- The top was placed and its tree built against the partition's views from the partition's clock tree stage, so that
-  it could start before the partition was routed. `make` builds it from the routed partition's views.
-- Setup at the top misses by 87.0 ps after the tree, at a line buffer's read address. The SRAMs hang on the tree
-  builder's macro tree, which clocks them early.
-- Flat timing across the hierarchy has not run on routed data of both levels; the clock arrival at the port registers
-  ran on the routed partition only. The scan shift and BIST
-  simulations ran on the placed netlists only. The SLVT, chain, floorplan and idle power checks
-  ran on the clock tree databases only.
+- Sign-off of the partition, whole run on the clean routing (the record of its third pass): drc, lvs,
+  routing, electrical, grid, macros, crossings, structure, equiv, gatesim (18 of 18, with the planted
+  memory faults), bench, coverage, power and ir pass. Open in `signoff/pending`: `slack` (hold 8.77 ps short at
+  SS on one input port) and `rtl` (register pairing in two-dimensional register arrays, cause not proved).
+  The run also failed `routing` and `electrical` only because their pending rows had become stale; those rows are
+  removed. Mutants pass (run of this layout). Clocks, the constraint groups, levels and record had not reported when this was written, so runs/signoff.csv is not yet recorded.
+- The top's whole sign-off run was started on its routed layout and had not ended. Its timing misses in the flow:
+  setup -92.8 ps, hold -24.4 ps and 29 slew misses on clock leaves that the SRAM clock pins joined.
+- The post-route repair stage (`flow/lib/eco.tcl`, `make part-eco`, `make top-eco`) repairs as intended, but its
+  detailed routing swept the whole partition and left 1,268 violations after its first round, so neither level's
+  final stage uses it yet.
+- Flat timing across the hierarchy, the port-register clock report of the top, the scan shift of the top's
+  chains, BIST on the final netlists and the SLVT, floorplan and idle power checks have not run on the final
+  databases. On the partition's final database the chain walk, the port-register clocks (worst 23.8 ps from the
+  mean at SS, limit 47.05 ps) and the scan shift of its eight chains pass.
 - The partition is about twice its planned size (48,617 cells against 24,000), and the whole block about 216,000
   cells against 113,000, because the key store and reorder buffer hold more than the plan counted.
 - Throughput meets 6.5 windows a cycle with little margin (6.515). A likely cause, argued from the RTL and not
@@ -105,10 +101,13 @@ it is running: a stage was seen to fail on a line of the edited file after it ha
 - The four-state check holds `presetn` low from power-up. With `presetn` first asserted after `rst_n` has been
   released, `s_axis_tready` stays unknown in simulation until CTRL.LOAD is written, so the interface states the
   power-up order.
-- At the fast corner the flow reads two versions of the kit's SIMPLE RVT Liberty (`nldm_211120` and
-  `nldm_250407`), and OpenSTA warns that the library already exists. Which one it keeps, and which one sign-off
-  reads, has not been checked.
+- The flow's Liberty list takes both of the kit's fast SIMPLE RVT files (`nldm_211120` and `nldm_250407`), and
+  OpenSTA warns that the library already exists. The kit's own configuration uses `nldm_211120`. Pinning it changes
+  a file that every stage reads, so it waits for the next full rebuild.
+- The congestion arguments are built the same way in `flow/lib/route_global.tcl` and `flow/lib/route_detail.tcl`;
+  one procedure should serve both, which also waits for the next full rebuild.
 - The bench does not reach counter saturation. The frame and row wrap at 65,536 has its own run (`+test=wrap`), which
   is too long for the run list and is started by hand.
 - Ten mutants survive; each is argued in [runs/bench_1.rst](runs/bench_1.rst), none is proved.
-- The RTL is not frozen yet.
+- The RTL is not frozen. The `rtl` check's register pairing may call for two-dimensional register arrays to be
+  written as packed vectors, which would change the partition's RTL.
