@@ -81,7 +81,7 @@ it is running: a stage was seen to fail on a line of the edited file after it ha
   memory faults), bench, coverage, power and ir pass. Open in `signoff/pending`: `slack` (hold 8.77 ps short at
   SS on one input port) and `rtl` (register pairing in two-dimensional register arrays, cause not proved).
   The run also failed `routing` and `electrical` only because their pending rows had become stale; those rows are
-  removed. Mutants pass (run of this layout). Clocks, the constraint groups, levels and record had not reported when this was written, so runs/signoff.csv is not yet recorded.
+  removed. Mutants, sdc, constrained, exceptions pass; clocks failed only on its stale pending row (removed). The run ended SIGNOFF FAIL on rtl, slack and the three stale rows, and recorded runs/signoff.csv.
 - The top's whole sign-off run was started on its routed layout and had not ended. Its timing misses in the flow:
   setup -92.8 ps, hold -24.4 ps and 29 slew misses on clock leaves that the SRAM clock pins joined.
 - The post-route repair stage (`flow/lib/eco.tcl`, `make part-eco`, `make top-eco`) repairs as intended, but its
