@@ -114,10 +114,13 @@ if {$idle} {
   # Operation and BIST: the scan inputs are held low (Hippocampus-PCL integration notes, section
   # Scan)
   set_case_analysis 0 [get_ports {scan_in[*]}]
-  # Operation and BIST: nothing samples the scan outputs, so a period bounds their wires
+  # Operation and BIST: nothing samples the scan outputs. The tester samples them in shift only, once
+  # a tester cycle, so that cycle bounds their wires here too. One clk period was too short for the
+  # outputs of the partitions' chains, which carry the partition's own clock tree (scan_out[5] missed
+  # it by 90 ps).
   set_output_delay {*}$outside -max 0 $scan_out
   set_output_delay {*}$outside -min 0 $scan_out
-  set_max_delay -ignore_clock_latency -to $scan_out $clk_period
+  set_max_delay -ignore_clock_latency -to $scan_out $pclk_period
   # Operation and BIST: the scan outputs have no hold relation to a clock
   set_false_path -hold -to $scan_out
 } else {

@@ -1,6 +1,7 @@
 # Physical flow, synthesis to GDS
 
-NUM_CORES ?= 4
+# Results repeat exactly only at one thread count, so every stage runs at this one
+NUM_CORES ?= 12
 YOSYS ?= yosys
 OPENROAD ?= openroad
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))

@@ -94,3 +94,21 @@ proc connect_supplies {} {
     error "flow: $open supply pins are open"
   }
 }
+
+# Options of global_route for the block's congestion settings, shared by global and detailed routing
+proc congestion_args {} {
+  global route_allow_congestion route_congestion_iterations
+  if {[info exists route_allow_congestion] && $route_allow_congestion} {
+    return [list -congestion_iterations $route_congestion_iterations -allow_congestion]
+  }
+  return {-congestion_iterations 100}
+}
+
+# Extract the parasitics of the routed wires into a SPEF file. The kit's extraction rules have one
+# corner, read at every corner.
+proc extract_routed {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}

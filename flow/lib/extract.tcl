@@ -3,7 +3,5 @@
 
 source flow/lib/common.tcl
 open_stage $::env(STAGE) slow
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(SPEF)
+extract_routed $::env(SPEF)
 puts "flow: wrote $::env(SPEF)"

@@ -12,10 +12,8 @@ write_def $block_dir/6_final.def
 write_verilog $block_dir/6_final.v
 puts "flow: wrote $block_dir/6_final.odb"
 
-# Parasitics from the routed wires. The kit's extraction rules have one corner, read at both.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $block_dir/6_final.spef
+# Parasitics from the routed wires, read at both corners
+extract_routed $block_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $block_dir/6_final.spef
 }

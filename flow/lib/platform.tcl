@@ -13,8 +13,10 @@ proc cell_libs {corner vts} {
   set tag $corner_tag($corner)
   set files {}
   foreach vt $vts {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]
+    # One release of each group, the one that sign-off reads: the kit ships two SIMPLE releases for
+    # some corners, and loading both leaves the choice of cell to the reading order
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release.lib.gz
     }
     lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_*.lib]
   }

@@ -5,13 +5,7 @@ source flow/$block/route.tcl
 open_stage 5_1_grt slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] $route_adjustment
-set congestion_args {}
-set congestion_iterations 100
-if {[info exists route_allow_congestion] && $route_allow_congestion} {
-  lappend congestion_args -allow_congestion
-  set congestion_iterations $route_congestion_iterations
-}
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $block_dir/5_2_route.congestion.rpt {*}$congestion_args
+global_route -congestion_report_file $block_dir/5_2_route.congestion.rpt {*}[congestion_args]
 
 # Filler first, so that the router sees the rows as they will be drawn. Each row takes the filler
 # of its own threshold voltage.

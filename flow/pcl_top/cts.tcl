@@ -108,6 +108,9 @@ proc leaf_nets {net} {
 }
 # Hanging the SRAM pins on a leaf itself left that leaf's registers with a 390 ps clock edge. Each
 # SRAM's buffer shares the leaf buffer's input, so that the SRAM is clocked with the leaf's registers.
+# The buffer stands beside the leaf buffer: standing at the SRAM's pin, up to 65 um away, its input
+# wire loaded the shared net, and the leaves on it broke the clock slew limit at the typical corner
+# (67.5 ps against 60 beside the overflow SRAMs).
 set sram_index 0
 dict for {inst_name entries} $sram_clocks {
   lassign [lindex $entries 0] iterm net_name
@@ -133,11 +136,14 @@ dict for {inst_name entries} $sram_clocks {
     }
   }
   set source $net
+  set buffer_x $pin_x
+  set buffer_y $pin_y
   if {$best ne ""} {
     set input [[$best getInst] findITerm A]
     set source [expr {$input eq "NULL" ? [$best getNet] : [$input getNet]}]
+    lassign [inst_center [$best getInst]] buffer_x buffer_y
   }
-  set buffer [new_inst $sram_clock_buffer clk_sram_$sram_index $pin_x $pin_y]
+  set buffer [new_inst $sram_clock_buffer clk_sram_$sram_index $buffer_x $buffer_y]
   [$buffer findITerm A] connect $source
   set sram_net [new_net clk_sram_${sram_index}_y]
   $sram_net setSigType CLOCK
@@ -240,6 +246,27 @@ report_clock_latency
 # Repair at both corners, with the scan pins free so that shift paths get hold repair too
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
+
+# Routing took up to 50 ps of hold at the SRAMs' inputs from what this stage had repaired, since
+# the detailed wires of their clock buffers come out longer than the estimate. Hold repair sees
+# the SRAMs' clock pins that much later, through a hold uncertainty of their own in this session
+# only; sign-off and the later stages read the constraints as written.
+set sram_clock_pins {}
+dict for {inst_name entries} $sram_clocks {
+  foreach entry $entries {
+    lappend sram_clock_pins [get_pins $inst_name/[[[lindex $entry 0] getMTerm] getName]]
+  }
+}
+# A pin's uncertainty replaces the clock's, so it starts from the constraints' own figure
+set sdc_channel [open constraints/$block.sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp {\nset_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text -> clock_hold_uncertainty]} {
+  error "cts: no hold uncertainty for all clocks in constraints/$block.sdc"
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_allowance}] $sram_clock_pins
+puts [format "cts: %d SRAM clock pins repaired for hold with %.1f ps more uncertainty" \
+  [llength $sram_clock_pins] $sram_hold_allowance]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

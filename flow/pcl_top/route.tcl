@@ -10,6 +10,8 @@ set cts_cluster_diameter 40
 set setup_margin 40
 set hold_margin 25
 set sram_clock_buffer BUFx8_ASAP7_75t_R
+# Extra hold allowance at the SRAMs' clock pins for the tree stage's hold repair (ps)
+set sram_hold_allowance 50.0
 
 # Routing
 set signal_layers M2-M7
@@ -22,9 +24,10 @@ set clock_balance_leaf_buffer BUFx8_ASAP7_75t_R
 set clock_balance_rounds 4
 set slew_margin 20
 # Hold repair after global routing ran for over 90 minutes at the top without finishing a pass, while
-# the same repair took minutes at the tree stage. The top repairs at the tree stage and after detailed
-# routing only.
-set route_repair 0
+# the same repair took minutes at the tree stage. The top repairs timing at the tree stage and after
+# detailed routing only, and repairs slew here: with no repair at global routing, 33 data pins broke
+# the slew limit at the slow corner after routing.
+set route_repair {design}
 
 # Register trunk delay, one stage at the slow corner (ps)
 set register_chain_cell BUFx12_ASAP7_75t_R
