@@ -215,8 +215,10 @@ set_input_delay {*}$outside -min 0 [get_ports trst_n]
 # Asynchronous resets
 if {!$scan} {
   # rst_n may assert at any time. It enters a two-stage synchronizer and gates s_axis_tready and
-  # m_axis_tvalid at the ports. Bound its wires to a period.
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+  # m_axis_tvalid at the ports. Bound its wires to a period. The port's input delay counts from the
+  # registers' mean clock arrival, which -ignore_clock_latency leaves in, so the bound adds it (the
+  # slow corner's where the session holds two).
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$clk_period + [mean_clock_arrival clk slow]}]
   # rst_n has no hold relation to clk in operation. The flow keeps the check, because capture times it.
   if {!$test_free} {
     set_false_path -hold -from [get_ports rst_n]

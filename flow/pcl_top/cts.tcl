@@ -5,14 +5,15 @@ source flow/$block/route.tcl
 source flow/lib/stitch.tcl
 source flow/lib/clock_balance.tcl
 
-# Only the top's own clk registers are balanced. The partitions' pins are meant to be early, and
-# the APB and TAP registers are on other clocks.
+# Only the top's own clk registers and SRAMs are balanced. The partitions' pins are meant to be early,
+# and the APB and TAP registers are on other clocks. Left out of the balance, the SRAMs kept the
+# arrival of the leaf inputs that they share, up to 200 ps ahead of the registers that drive their
+# addresses once those had been delayed (setup -160 ps at a line buffer's read address).
 proc clock_register_pins {} {
-  global macros
   set pins {}
   foreach pin [all_registers -clock clk -clock_pins] {
     set master [get_property [$pin instance] ref_name]
-    if {[string match u_part* [get_full_name $pin]] || [string match ICG* $master] || $master in $macros} {
+    if {[string match u_part* [get_full_name $pin]] || [string match ICG* $master]} {
       continue
     }
     lappend pins $pin
@@ -108,9 +109,11 @@ proc leaf_nets {net} {
 }
 # Hanging the SRAM pins on a leaf itself left that leaf's registers with a 390 ps clock edge. Each
 # SRAM's buffer shares the leaf buffer's input, so that the SRAM is clocked with the leaf's registers.
-# The buffer stands beside the leaf buffer: standing at the SRAM's pin, up to 65 um away, its input
-# wire loaded the shared net, and the leaves on it broke the clock slew limit at the typical corner
-# (67.5 ps against 60 beside the overflow SRAMs).
+# The SRAM's buffer stands at its clock pins, which load it with 25 fF each. A feed buffer beside the
+# leaf drives the wire between them where the leaf is far: standing at the pin alone, up to 65 um
+# away, the SRAM buffer's input wire loaded the shared net and its leaves broke the clock slew limit
+# at the typical corner (67.5 ps against 60 beside the overflow SRAMs); standing beside the leaf
+# alone, it drove that wire and the pins with a 157 ps edge at the fast corner at global routing.
 set sram_index 0
 dict for {inst_name entries} $sram_clocks {
   lassign [lindex $entries 0] iterm net_name
@@ -136,14 +139,19 @@ dict for {inst_name entries} $sram_clocks {
     }
   }
   set source $net
-  set buffer_x $pin_x
-  set buffer_y $pin_y
   if {$best ne ""} {
     set input [[$best getInst] findITerm A]
     set source [expr {$input eq "NULL" ? [$best getNet] : [$input getNet]}]
-    lassign [inst_center [$best getInst]] buffer_x buffer_y
+    if {$best_distance > $sram_feed_distance * $dbu} {
+      lassign [inst_center [$best getInst]] feed_x feed_y
+      set feed [new_inst $sram_feed_buffer clk_sram_feed_$sram_index $feed_x $feed_y]
+      [$feed findITerm A] connect $source
+      set source [new_net clk_sram_feed_${sram_index}_y]
+      $source setSigType CLOCK
+      [$feed findITerm Y] connect $source
+    }
   }
-  set buffer [new_inst $sram_clock_buffer clk_sram_$sram_index $buffer_x $buffer_y]
+  set buffer [new_inst $sram_clock_buffer clk_sram_$sram_index $pin_x $pin_y]
   [$buffer findITerm A] connect $source
   set sram_net [new_net clk_sram_${sram_index}_y]
   $sram_net setSigType CLOCK
@@ -188,6 +196,36 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# Tree buffers whose loads see a slow clock edge at the slow corner on estimated wires are made the
+# largest size. Global routing read the leaves beside the overflow SRAMs some 40 ps slower than this
+# estimate, and sign-off holds clock pins to 60 ps at the typical corner.
+set largest_buffer [lindex $cts_buffers end]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $cts_buffers || $master eq $largest_buffer} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $clock_slew_target} {
+    $inst swapMaster [[ord::get_db] findMaster $largest_buffer]
+    incr upsized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d tree buffers over %.1f ps made %s" $upsized $clock_slew_target $largest_buffer]
 
 # Mean clock arrival at the slow corner of the top's registers and of the partitions' registers,
 # the latter from the partitions' clock pins and the insertion delay that their views give
@@ -247,10 +285,10 @@ report_clock_latency
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
 
-# Routing took up to 50 ps of hold at the SRAMs' inputs from what this stage had repaired, since
-# the detailed wires of their clock buffers come out longer than the estimate. Hold repair sees
-# the SRAMs' clock pins that much later, through a hold uncertainty of their own in this session
-# only; sign-off and the later stages read the constraints as written.
+# In the top's fourth pass, routing took up to 50 ps of hold at the SRAMs' inputs from what this
+# stage had repaired. Hold repair here sees the SRAMs' clock pins later by an allowance, through a
+# hold uncertainty of their own in this session only; sign-off and the later stages read the
+# constraints as written.
 set sram_clock_pins {}
 dict for {inst_name entries} $sram_clocks {
   foreach entry $entries {
@@ -258,11 +296,11 @@ dict for {inst_name entries} $sram_clocks {
   }
 }
 # A pin's uncertainty replaces the clock's, so it starts from the constraints' own figure
-set sdc_channel [open constraints/$block.sdc]
+set sdc_channel [open constraints/$design.sdc]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
 if {![regexp {\nset_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc_text -> clock_hold_uncertainty]} {
-  error "cts: no hold uncertainty for all clocks in constraints/$block.sdc"
+  error "cts: no hold uncertainty for all clocks in constraints/$design.sdc"
 }
 set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_allowance}] $sram_clock_pins
 puts [format "cts: %d SRAM clock pins repaired for hold with %.1f ps more uncertainty" \

@@ -9,9 +9,16 @@ set cts_cluster_diameter 40
 # setup and 25 ps of hold from the worst paths.
 set setup_margin 40
 set hold_margin 25
-set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_clock_buffer BUFx12_ASAP7_75t_R
+# A leaf further than this from an SRAM's clock pins (um) feeds the SRAM's buffer through a buffer of
+# its own
+set sram_feed_distance 10.0
+set sram_feed_buffer BUFx8_ASAP7_75t_R
+# Tree buffers whose loads' clock edge is slower than this at the slow corner, on estimated wires,
+# are made the largest size (ps)
+set clock_slew_target 45.0
 # Extra hold allowance at the SRAMs' clock pins for the tree stage's hold repair (ps)
-set sram_hold_allowance 50.0
+set sram_hold_allowance 25.0
 
 # Routing
 set signal_layers M2-M7
@@ -23,11 +30,13 @@ set clock_balance_gate_buffer BUFx4_ASAP7_75t_R
 set clock_balance_leaf_buffer BUFx8_ASAP7_75t_R
 set clock_balance_rounds 4
 set slew_margin 20
-# Hold repair after global routing ran for over 90 minutes at the top without finishing a pass, while
-# the same repair took minutes at the tree stage. The top repairs timing at the tree stage and after
-# detailed routing only, and repairs slew here: with no repair at global routing, 33 data pins broke
-# the slew limit at the slow corner after routing.
-set route_repair {design}
+# Setup and slew repair at global routing over-repair the top: on estimated routes the top read setup
+# some 100 ps worse than after detailed routing and extraction in its fourth pass, and slew repair here
+# put 2,425 buffers on 285 nets and left setup at -653 ps in a trial. Hold at global routing read
+# within 3 ps of the extracted routes in the fourth pass, and its repair here took 235 buffers and
+# minutes in a trial, so the top repairs hold only. (In the second pass the same hold repair had not
+# finished its first iteration after 90 minutes.)
+set route_repair {hold}
 
 # Register trunk delay, one stage at the slow corner (ps)
 set register_chain_cell BUFx12_ASAP7_75t_R
