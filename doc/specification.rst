@@ -645,9 +645,14 @@ register trunk by the difference between the partitions' mean register arrival (
 the insertion that their timing views give) and the top's. The SRAMs' clock pins are left off while
 the tree is built, because the tree builder otherwise gives them a shorter tree of their own and
 clocks them ahead of the registers that drive their addresses. Each SRAM then gets a clock buffer of
-its own, driven from the input of the nearest leaf buffer of its own gate's tree, so that it is
-clocked with that leaf's registers. Hanging the SRAM pins on the leaf itself gave the leaf's
-registers a 390 ps clock edge at SS.
+its own at its clock pins, driven from the input of the nearest leaf buffer of its own gate's tree,
+so that it is clocked with that leaf's registers. Where that leaf stands more than 10 um away, a feed
+buffer beside the leaf drives the wire to the SRAM's buffer, so that neither the shared net nor the
+SRAM's pins (25 fF each) see the long wire. Hanging the SRAM pins on the leaf itself gave the leaf's
+registers a 390 ps clock edge at SS. The SRAMs then take part in the balance of gates and leaves like
+the registers: left out, they kept the arrival of the leaf inputs, up to 200 ps ahead of the
+registers that drive their addresses once those had been delayed. Tree buffers whose loads see an
+edge slower than 45 ps at SS on estimated wires are made the largest size before the balance.
 
 
 Resets

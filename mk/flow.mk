@@ -94,6 +94,13 @@ build/$(1)/5_3_eco.inputs: build/$(1)/5_2_route.odb $(FLOW_COMMON) flow/lib/eco.
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.inputs
 	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/eco.tcl,5_3_eco)
 
+build/$(1)/5_4_hold.inputs: build/$(1)/5_3_eco.odb $(FLOW_COMMON) flow/lib/eco_hold.tcl flow/lib/extract.tcl \
+    flow/$(1)/route.tcl constraints/$(1).sdc flow-force
+	$$(hash_inputs)
+
+build/$(1)/5_4_hold.odb: build/$(1)/5_4_hold.inputs
+	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/eco_hold.tcl,5_4_hold)
+
 build/$(1)/6_final.inputs: build/$(1)/$(FINAL_FROM_$(1)).odb $(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/route.tcl \
     constraints/$(1).sdc flow-force
 	$$(hash_inputs)
@@ -122,9 +129,10 @@ build/$(1)/3_place.timing.txt: build/$(1)/3_place.timing.inputs
 endef
 
 # The routed stage that each block's final stage reads: the post-route repair, which swaps threshold
-# voltages only and so keeps every route
+# voltages only and so keeps every route, and at the top the hold repair by delay cells after it,
+# which routes only the nets whose pins it changed
 FINAL_FROM_pcl_part ?= 5_3_eco
-FINAL_FROM_pcl_top ?= 5_3_eco
+FINAL_FROM_pcl_top ?= 5_4_hold
 
 PART_VIEWS := build/pcl_part/pcl_part.lef build/pcl_part/pcl_part_SS.lib build/pcl_part/pcl_part_TT.lib \
     build/pcl_part/pcl_part_FF.lib

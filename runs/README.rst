@@ -247,5 +247,32 @@ the last column.
      - 0 router violations
      - n/m
      - `pcl_top_route_4.rst <pcl_top_route_4.rst>`_
+   * - pcl_part
+     - rebuilt from the frozen RTL: clock tree
+     - +2.5
+     - 0
+     - +6.4
+     - n/r
+     - n/r
+     - 7,296
+     - `pcl_part_route_4.rst <pcl_part_route_4.rst>`_
+   * - pcl_part
+     - global route, repaired
+     - +0.3
+     - 0
+     - +4.1
+     - 0
+     - n/r
+     - 7,321
+     - `pcl_part_route_4.rst <pcl_part_route_4.rst>`_
+   * - pcl_part
+     - detailed route, threshold swaps, sign-off
+     - +2.6
+     - 0
+     - +5.8
+     - n/r
+     - 0 router violations; sign-off drc passes
+     - 7,222
+     - `pcl_part_route_4.rst <pcl_part_route_4.rst>`_
 
 n/m: not measured in that run.

@@ -7,13 +7,14 @@ the table with a non-zero sensitivity code leaves as one 128-bit record, and unk
 built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), placed four times, and a top level
 (`pcl_top`) with the window former, the shared overflow table, the collector, APB, a TAP and memory BIST.
 
-![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_4.png)
+![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_5.png)
 
-The design is not signed off. The partition's whole sign-off run passes 26 checks, with `rtl` open
-because its layout predates the RTL fix for that check. The top is routed without violations and
-meets setup at sign-off in every mode, but misses hold, slew and clock slew. Every open check is listed
-in `signoff/pending`, and the open items are below. Both layouts were built from the RTL before
-commit 4382b5c, so the next full rebuild must take that RTL.
+The design is not signed off. Both levels were rebuilt from the frozen RTL. The partition's whole
+sign-off run ends SIGNOFF OPEN: 26 checks pass and `electrical` is open on one routed net's slew. The
+top is routed without violations and meets setup at sign-off in every mode and corner, and passes
+drc, lvs, equiv, rtl, gatesim, crossings, sdc and constrained; it misses hold by 40.9 ps at FF (45
+endpoints), data slew on 13 pins and clock slew on 9 pins. Every open check is listed in
+`signoff/pending`, and the open items are below.
 
 ## Targets and results
 
@@ -22,30 +23,32 @@ commit 4382b5c, so the next full rebuild must take that RTL.
 | Sustained throughput, random Manhattan layout, table a third full | at least 6.5 windows a cycle | 6.515 | bench run `test=workload` |
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency` |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist` |
-| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +8.3 ps, hold +0.24 ps at FF | [runs/pcl_part_eco_1.rst](runs/pcl_part_eco_1.rst) |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off: setup met; hold -44.5 ps at FF (238 endpoints, mostly SRAM inputs), -48.4 ps at SS from `rst_n` in shift and capture | [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| Detailed routing, top | no violation | 0 after 31 rounds (1 h 05 min at 10 threads); sign-off `routing` and `lvs` pass | [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| Detailed routing, partition | no violation | 0 after seven rounds; sign-off `routing`, `drc` and `lvs` as in the record | [runs/pcl_part_route_3.rst](runs/pcl_part_route_3.rst) |
-| Global routing, top | no overflow | 0 | [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| Partition utilization | 54% | 53% after tree and hold repair | [runs/pcl_part_route_3.rst](runs/pcl_part_route_3.rst) |
-| Outline | 1.4:1 | 415.4 x 296.7 um, 1.400:1 | [runs/pcl_top_place_1.rst](runs/pcl_top_place_1.rst) |
-| Channels between partitions | at most 12 um | 11.85 um | [runs/pcl_top_place_1.rst](runs/pcl_top_place_1.rst) |
-| Scan chain lengths | within 3% | 1,027 to 1,029 stages (0.19%), walked in the database after the tree | `make check-chains-pcl_top`, [runs/pcl_top_route_1.rst](runs/pcl_top_route_1.rst) |
-| Instances a partition | 24,000 planned | 48,617 cells at `LANES` = 2 | [runs/lanes_1.rst](runs/lanes_1.rst) |
-| Instances at the top | 17,000 planned | 21,295 cells | [runs/lanes_1.rst](runs/lanes_1.rst) |
-| SLVT share | at most 28% | 2.80% at the top, 0.54% in the partition, 0.85% over the die, final databases | `make check-vt`, [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| IR drop | 0.5% partition, 1.9% top | sign-off `ir` passes at both levels | [runs/pcl_part_eco_1.rst](runs/pcl_part_eco_1.rst), [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| Idle standard-cell power | at most 15% of full load | 9.14%, final netlists | `make idle-power`, [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_4.rst](runs/pcl_top_route_4.rst) |
+| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +2.6 ps, hold +5.8 ps at FF | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off: setup met (+6.4 ps at SS); hold -40.9 ps at FF (45 to 47 endpoints), -27.1 ps at TT, -1.8 ps at SS, at scan and SRAM inputs in the window former | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | func and bist at SS: setup -38.9 ps on five paths from the top into a partition; hold -40.9 ps at FF as at the top; hold inside the partitions +5.8 ps at FF | `make flat-sta`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Detailed routing, top | no violation | 0 after 8 rounds (28.5 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Detailed routing, partition | no violation | 0 after 7 rounds (49.5 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
+| Global routing, top | no overflow | 0 | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Partition utilization | 54% | 52.8% of the core, routed (cells, taps and SRAMs) | `make check-floorplan-final`, [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
+| Outline | 1.4:1 | 414.67 x 296.19 um, 1.4000:1 | `make check-floorplan-final` |
+| Channels between partitions | at most 12 um | 11.93 um | `make check-floorplan-final` |
+| Scan chain lengths | within 3% | 1,027 to 1,029 stages (0.19%) at the top, 910 and 911 in the partition, walked in the final databases | `make check-chains-pcl_top`, `make check-floorplan-final` |
+| Instances a partition | 24,000 planned | 52,369 placed cells (47,718 synthesized) | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
+| Instances at the top | 17,000 planned | 33,413 placed cells (27,739 synthesized) | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| SLVT share | at most 28% | 4.20% at the top, 0.68% in the partition, 1.16% over the die, final databases | `make check-vt`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| IR drop | 0.5% partition, 1.9% top | 0.18% and 1.13%; sign-off `ir` passes at both levels | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst), [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top 44.8 ps in func and bist, 74.7 ps in shift and capture (10 ns period); partition 26.9 ps | `make clock-ports-pcl_top clock-ports-pcl_part` |
+| Idle standard-cell power | at most 15% of full load | 9.35%, final netlists | `make idle-power`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) | `make xcheck` |
 
-The bench figures come from `signoff run signoff/pcl_top.toml --only lock,design,bench`, which passed all nine runs
-on commit 454643a. Mutants reached 27 of 30 and 17 of 20 in control logic at the top, 28 and 18 in the partition, and
-coverage 99.7% of lines and 98.9% of branches on commit 0831f94 ([runs/bench_1.rst](runs/bench_1.rst)); the top's RTL
-has changed since in its reset gating and BIST status register, and CI now runs coverage and mutants again on every
-commit. The layout figures come from the flow runs named in each record, on the RTL of commit 454643a. Timing figures
-are the flow's, with estimated parasitics, and every path through an SRAM rests on the kit's typical-only model.
+The bench, coverage and mutant figures come from the whole sign-off runs of both levels on commit 39cd27d
+(the partition's and the top's records): the bench passes at both levels, coverage is 100% of lines and
+99.5% of branches in the partition and 99.7% and 98.9% at the top, and mutants reach 96.7% (90% in control
+logic) in the partition and 90% (85%) at the top. Timing and electrical figures are sign-off's, on
+extracted parasitics, unless a row names the flow; every path through an SRAM rests on the kit's
+typical-only model.
 
 ## Running it
 
@@ -67,6 +70,14 @@ Put `build/` on a link to a folder outside the checkout if you want results to s
 rerun when the content of their inputs changes, not their dates. Do not edit a flow script while a stage that reads
 it is running: a stage was seen to fail on a line of the edited file after it had run for hours.
 
+## RTL freeze
+
+The RTL is frozen at commit db5f7f7: both levels were rebuilt from it, and the partition's `rtl` check
+passes on its layout. The last changes before the freeze were the reorder buffer's packed lane state
+(the `rtl` check's register pairing failed on synthesis's widened `u_rob.leader`) and the bank queue
+assertion's reset guard (a gate-level simulation failure at the top). A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test, named in its commit message.
+
 ## Documents
 
 - `doc/interface.rst`: ports, registers, formats, ordering rules, resets and test access.
@@ -78,26 +89,30 @@ it is running: a stage was seen to fail on a line of the edited file after it ha
 
 ## Open items
 
-- The partition's whole sign-off run on its repaired layout ended SIGNOFF OPEN: 26 checks pass and `rtl`
-  is open. Synthesis had widened `u_rob.leader` and copied the lane-state memories' read addresses,
-  which broke the check's register pairing. The packed lane state of commit 665d9ab passes `rtl` on
-  its synthesized netlist, and the layout must be rebuilt from it. The partition's hold margin at FF is
-  0.24 ps.
-- The top's whole sign-off run (SIGNOFF FAIL, 23 checks pass) passes setup, drc, equiv, rtl, gatesim, crossings, lvs, routing, ir, power,
-  bench, coverage and mutants. Open in `signoff/pending`: hold at FF (SRAM inputs) and at SS from
-  `rst_n`, data-pin slew, clock-pin slew at TT, and `levels`. The constraints committed after the run pass
-  sdc, constrained and exceptions on the same layout, but miss output setup at `scan_out` by 90 ps.
-- The repair after routing only swaps threshold voltages. Hold misses that need buffers, and the top's
-  slew misses, need a repair that adds cells and routes only their nets again, or repair at the top's
-  global routing, which ran for over 90 minutes in the second pass. The repair session's own timing
-  readings jump between rounds, which is not explained.
-- Flat timing of the whole die ran with the constraints of the whole run and read setup -37.7 ps and
-  hold -21.3 ps at SS in func; its BIST session at FF failed on a constraints file that was being
-  rewritten and was not repeated.
-- RTL freeze is not declared. The last changes (packed lane state, the bank check's reset guard) are in,
-  and the layout has not yet been rebuilt from them.
-- The partition is about twice its planned size (48,617 cells against 24,000), and the whole block about 216,000
-  cells against 113,000, because the key store and reorder buffer hold more than the plan counted.
+- The partition, rebuilt from the frozen RTL, passes every sign-off check but `electrical`: one routed
+  net of 70 loads, `g_bank[2].u_bank/net3991`, reaches its far loads with a 385 ps edge at FF against
+  320 ps ([runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst)). Its driver's own edge is 16.6 ps,
+  so the detailed routes carry the resistance. Splitting the net needs a buffer and a route of its own
+  after detailed routing, which the flow does not yet do.
+- The top's whole sign-off run ([runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst)) passes setup in
+  every mode and corner, drc, lvs, routing, equiv, rtl, gatesim, crossings, sdc, constrained, ir, power,
+  bench, coverage and mutants. Open in `signoff/pending`: hold at FF (-40.9 ps, 45 to 47 endpoints), TT
+  (-27.1 ps) and SS (-1.8 ps), all at scan and SRAM inputs in the window former, whose slowest clock
+  leaves take up to 120.9 ps at FF with 20 fF of load, for a cause not found; slew on 13 data pins at SS;
+  clock slew on 9 pins at TT (79.6 ps) on one leaf that gathers registers 78 um apart beside an overflow
+  SRAM; and `levels`, since the partition is open.
+- The repair after routing only swaps threshold voltages. Hold misses that need buffers, and the slew
+  misses at both levels, need a repair that adds cells and routes only their nets again. The repair
+  session's own timing readings jump between rounds (setup -85.2 ps, then -1,589.8 ps after one round of
+  swaps), which is not explained; the final stage reads the database afresh.
+- Flat timing of the whole die (`make flat-sta`) reads setup -38.9 ps at SS in func and bist on five
+  paths from the top's registers into a partition, where the top with the partition's timing views reads
+  +6.4 ps; hold is -40.9 ps at FF as at the top, and inside the partitions +5.8 ps at FF, as in the
+  partition alone. In func and bist the 32 scan inputs of the partitions' first flops, which only the
+  lockup latches reach, are unconstrained in the flat reading, since the lockup false path covers them.
+- The partition is about twice its planned size (52,369 placed cells against 24,000), and the whole die
+  about 243,000 cells against 113,000, because the key store and reorder buffer hold more than the plan
+  counted.
 - Throughput meets 6.5 windows a cycle with little margin (6.515). A likely cause, argued from the RTL and not
   measured, is that repeated keys waiting behind one chain walk each walk again, because the recent-key cache is
   filled only when a walk ends.
@@ -106,13 +121,18 @@ it is running: a stage was seen to fail on a line of the edited file after it ha
 - The four-state check holds `presetn` low from power-up. With `presetn` first asserted after `rst_n` has been
   released, `s_axis_tready` stays unknown in simulation until CTRL.LOAD is written, so the interface states the
   power-up order.
-- The flow's Liberty list takes both of the kit's fast SIMPLE RVT files (`nldm_211120` and `nldm_250407`), and
-  OpenSTA warns that the library already exists. The kit's own configuration uses `nldm_211120`. Pinning it changes
-  a file that every stage reads, so it waits for the next full rebuild.
-- The congestion arguments are built the same way in `flow/lib/route_global.tcl` and `flow/lib/route_detail.tcl`;
-  one procedure should serve both, which also waits for the next full rebuild.
 - The bench does not reach counter saturation. The frame and row wrap at 65,536 has its own run (`+test=wrap`), which
   is too long for the run list and is started by hand.
-- Ten mutants survive; each is argued in [runs/bench_1.rst](runs/bench_1.rst), none is proved.
-- The RTL is not frozen. The `rtl` check's register pairing may call for two-dimensional register arrays to be
-  written as packed vectors, which would change the partition's RTL.
+- Nine mutants survived the sign-off runs on commit 39cd27d and are listed misses that still need a
+  better test, not argued away. Partition: `rtl/pcl_part_bank.sv:173` (`u_mbist.mem_we` stuck at 1 in BIST),
+  `rtl/pcl_part.sv:333` (`stall <= 1'b0` inverted), `rtl/pcl_part.sv:126` (the spare slot condition stuck
+  at 1). Top: `rtl/pcl_top_apb.sv:211` (`state_q == P_LAUNCH` stuck at 1 in `req_copy`),
+  `rtl/pcl_part_cache.sv:64` (a key bit stuck at 1 in `present`), `rtl/pcl_part_bank.sv:89` (`access_valid`
+  stuck at 0 in `port_busy`), `rtl/pcl_part_rob.sv:138` (the issue condition inverted in `limit`),
+  `rtl/pcl_part_bank.sv:161` (the enqueue place compare stuck at 1), `rtl/pcl_part_rob.sv:129`
+  (`walk_wait <= 1'b0` inverted). The earlier survivors are argued in [runs/bench_1.rst](runs/bench_1.rst).
+- `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
+  the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
+  names read one library; the flow and sign-off read the same files either way.
+- The eco stage's clock tree walk (`flow/lib/eco.tcl`), the stitcher's clock root search (`flow/lib/stitch.tcl`)
+  and the top tree stage's leaf search (`flow/pcl_top/cts.tcl`) walk the same trees by three different tests.
