@@ -274,5 +274,41 @@ the last column.
      - 0 router violations; sign-off drc passes
      - 7,222
      - `pcl_part_route_4.rst <pcl_part_route_4.rst>`_
+   * - pcl_top
+     - rebuilt from the frozen RTL: clock tree, SRAMs balanced
+     - -7.0
+     - -7.0
+     - -32.9
+     - n/r
+     - n/r
+     - n/m
+     - `pcl_top_route_5.rst <pcl_top_route_5.rst>`_
+   * - pcl_top
+     - global route, hold repaired
+     - -87.7
+     - -4,617
+     - -12.5
+     - 0
+     - n/r
+     - n/m
+     - `pcl_top_route_5.rst <pcl_top_route_5.rst>`_
+   * - pcl_top
+     - detailed route, threshold swaps, sign-off
+     - +6.4
+     - 0
+     - -40.9
+     - n/r
+     - 0 router violations; sign-off drc passes
+     - 4,240
+     - `pcl_top_route_5.rst <pcl_top_route_5.rst>`_
+   * - pcl_top
+     - hold repair by delay cells after routing, final
+     - +6.3
+     - 0
+     - -16.0
+     - n/r
+     - 0 router violations
+     - n/m
+     - `pcl_top_route_5.rst <pcl_top_route_5.rst>`_
 
 n/m: not measured in that run.

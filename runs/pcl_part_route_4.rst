@@ -57,7 +57,9 @@ Sign-off
 ``signoff run signoff/pcl_part.toml -j 4 --record``: SIGNOFF FAIL, 25 checks passed, ``electrical``
 failed, and ``rtl`` failed only on its stale pending row (the check itself passed: the register
 pairing now holds, with 16 of 23,393 compare points resting on 20,000 random cycles at
-``u_rob.leader``). The row was removed and the run repeated (see the runs table).
+``u_rob.leader``). With that row removed and a row for ``electrical`` added, the whole run
+``signoff run signoff/pcl_part.toml -j 3 --record`` ended SIGNOFF OPEN: 26 checks passed and
+``electrical`` is open.
 
 .. list-table::
    :header-rows: 1

@@ -25,16 +25,16 @@ pcl_top,bench_latency_cycles,14
 pcl_top,bench_sustained_windows_per_cycle,6.515
 pcl_top,bench_workload_end_ns,159894
 pcl_top,bench_workload_start_ns,151617
-pcl_top,cell_area_um2,4240.04
+pcl_top,cell_area_um2,4245.62
 pcl_top,core_area_um2,122053
 pcl_top,die_area_um2,122820
 pcl_top,excepted_endpoints,2438
 pcl_top,exceptions,34
-pcl_top,hold_slack_ns,-0.040855
-pcl_top,max_delays_ns,16.1484
+pcl_top,hold_slack_ns,-0.016428
+pcl_top,max_delays_ns,16.1463
 pcl_top,period_ns,0.941
-pcl_top,power_mw,14.6711
-pcl_top,setup_slack_ns,0.006445
+pcl_top,power_mw,47.2938
+pcl_top,setup_slack_ns,0.006337
 pcl_top,synth_cells,27739
 pcl_top,timed_endpoints,40758
-pcl_top,wire_length_um,494522
+pcl_top,wire_length_um,494690

@@ -12,8 +12,9 @@ built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), plac
 The design is not signed off. Both levels were rebuilt from the frozen RTL. The partition's whole
 sign-off run ends SIGNOFF OPEN: 26 checks pass and `electrical` is open on one routed net's slew. The
 top is routed without violations and meets setup at sign-off in every mode and corner, and passes
-drc, lvs, equiv, rtl, gatesim, crossings, sdc and constrained; it misses hold by 40.9 ps at FF (45
-endpoints), data slew on 13 pins and clock slew on 9 pins. Every open check is listed in
+drc, lvs, equiv, rtl, gatesim, crossings, sdc and constrained; after a new hold repair by delay cells
+after routing it misses hold by 16.4 ps at FF on 5 scan inputs in shift and capture and by 4.7 ps on
+3 data pins in operation, data slew on 13 pins and clock slew on 9 pins. Every open check is listed in
 `signoff/pending`, and the open items are below.
 
 ## Targets and results
@@ -24,8 +25,8 @@ endpoints), data slew on 13 pins and clock slew on 9 pins. Every open check is l
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency` |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist` |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +2.6 ps, hold +5.8 ps at FF | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off: setup met (+6.4 ps at SS); hold -40.9 ps at FF (45 to 47 endpoints), -27.1 ps at TT, -1.8 ps at SS, at scan and SRAM inputs in the window former | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | func and bist at SS: setup -38.9 ps on five paths from the top into a partition; hold -40.9 ps at FF as at the top; hold inside the partitions +5.8 ps at FF | `make flat-sta`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off: setup met; hold -16.4 ps at FF in shift and capture (5 endpoints, from `scan_in[20]` and `scan_in[14]`), -4.7 ps at FF in func and bist (3), -7.5 ps at TT in shift and capture (2), met at SS | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | func and bist at SS: setup -301.8 ps on 38 paths from the lockup latches into the partitions, which the constraints cut only where a partition is a timing view; hold -40.1 ps at FF in shift and capture from `scan_in[20]`, -7.9 ps in func; hold inside the partitions +5.8 ps at FF | `make flat-sta`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | Detailed routing, top | no violation | 0 after 8 rounds (28.5 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | Detailed routing, partition | no violation | 0 after 7 rounds (49.5 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
 | Global routing, top | no overflow | 0 | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
@@ -35,10 +36,10 @@ endpoints), data slew on 13 pins and clock slew on 9 pins. Every open check is l
 | Scan chain lengths | within 3% | 1,027 to 1,029 stages (0.19%) at the top, 910 and 911 in the partition, walked in the final databases | `make check-chains-pcl_top`, `make check-floorplan-final` |
 | Instances a partition | 24,000 planned | 52,369 placed cells (47,718 synthesized) | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst) |
 | Instances at the top | 17,000 planned | 33,413 placed cells (27,739 synthesized) | [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
-| SLVT share | at most 28% | 4.20% at the top, 0.68% in the partition, 1.16% over the die, final databases | `make check-vt`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| SLVT share | at most 28% | 4.19% at the top, 0.68% in the partition, 1.16% over the die, final databases | `make check-vt`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | IR drop | 0.5% partition, 1.9% top | 0.18% and 1.13%; sign-off `ir` passes at both levels | [runs/pcl_part_route_4.rst](runs/pcl_part_route_4.rst), [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
-| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top 44.8 ps in func and bist, 74.7 ps in shift and capture (10 ns period); partition 26.9 ps | `make clock-ports-pcl_top clock-ports-pcl_part` |
-| Idle standard-cell power | at most 15% of full load | 9.35%, final netlists | `make idle-power`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top 43.4 ps in func and bist, 74.8 ps in shift and capture (10 ns period); partition 26.9 ps | `make clock-ports-pcl_top clock-ports-pcl_part` |
+| Idle standard-cell power | at most 15% of full load | 4.24% at TT, 9.35% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst) |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) | `make xcheck` |
@@ -96,20 +97,26 @@ reason from a report, a review finding or a failing test, named in its commit me
   after detailed routing, which the flow does not yet do.
 - The top's whole sign-off run ([runs/pcl_top_route_5.rst](runs/pcl_top_route_5.rst)) passes setup in
   every mode and corner, drc, lvs, routing, equiv, rtl, gatesim, crossings, sdc, constrained, ir, power,
-  bench, coverage and mutants. Open in `signoff/pending`: hold at FF (-40.9 ps, 45 to 47 endpoints), TT
-  (-27.1 ps) and SS (-1.8 ps), all at scan and SRAM inputs in the window former, whose slowest clock
-  leaves take up to 120.9 ps at FF with 20 fF of load, for a cause not found; slew on 13 data pins at SS;
-  clock slew on 9 pins at TT (79.6 ps) on one leaf that gathers registers 78 um apart beside an overflow
-  SRAM; and `levels`, since the partition is open.
-- The repair after routing only swaps threshold voltages. Hold misses that need buffers, and the slew
-  misses at both levels, need a repair that adds cells and routes only their nets again. The repair
+  bench, coverage and mutants. Open in `signoff/pending`: hold at FF (-16.4 ps on 5 scan inputs in shift
+  and capture, -4.7 ps on 3 D pins in operation) and at TT (-7.5 ps), at registers of the window former,
+  whose slowest clock leaves take up to 120.9 ps at FF with 20 fF of load, for a cause not found; slew
+  on 13 data pins at SS; clock slew on 9 pins at TT (79.6 ps) on one leaf that gathers registers 78 um
+  apart beside an overflow SRAM; and `levels`, since the partition is open.
+- The hold repair by delay cells after routing (`flow/lib/eco_hold.tcl`) judges the flow's constraints,
+  in which the scan inputs count from the operating mode's clock arrival; the five scan inputs that
+  still miss hold in shift were not under its 10 ps margin there. It runs at the top only, and no stage
+  yet splits a net for slew (the partition's one net and the top's 13 pins). The repair
   session's own timing readings jump between rounds (setup -85.2 ps, then -1,589.8 ps after one round of
   swaps), which is not explained; the final stage reads the database afresh.
-- Flat timing of the whole die (`make flat-sta`) reads setup -38.9 ps at SS in func and bist on five
-  paths from the top's registers into a partition, where the top with the partition's timing views reads
-  +6.4 ps; hold is -40.9 ps at FF as at the top, and inside the partitions +5.8 ps at FF, as in the
-  partition alone. In func and bist the 32 scan inputs of the partitions' first flops, which only the
-  lockup latches reach, are unconstrained in the flat reading, since the lockup false path covers them.
+- Flat timing of the whole die (`make flat-sta`) reads setup -301.8 ps at SS in func and bist on the 38
+  paths from the lockup latches into the partitions' first scan flops: the constraints cut them by
+  matching the partition's scan input pin, which the flat reading does not have. Matching any endpoint
+  under `u_part*` cuts them in both readings (on the layout before the hold repair, flat setup was then
+  -38.9 ps, on five paths from the top into a partition); that change waits for the next rebuild of the
+  top, since the constraints are an input of its placement stage. Flat hold at FF is -40.1 ps in shift
+  from `scan_in[20]`, against -16.4 ps at sign-off. The port budgets count from the mean clock arrival,
+  which in the flat reading takes in the partitions' registers as well; the difference was not traced
+  path by path. Inside the partitions flat hold is +5.8 ps at FF, as alone.
 - The partition is about twice its planned size (52,369 placed cells against 24,000), and the whole die
   about 243,000 cells against 113,000, because the key store and reorder buffer hold more than the plan
   counted.
