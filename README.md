@@ -138,6 +138,11 @@ reason from a report, a review finding or a failing test, named in its commit me
   stuck at 0 in `port_busy`), `rtl/pcl_part_rob.sv:138` (the issue condition inverted in `limit`),
   `rtl/pcl_part_bank.sv:161` (the enqueue place compare stuck at 1), `rtl/pcl_part_rob.sv:129`
   (`walk_wait <= 1'b0` inverted). The earlier survivors are argued in [runs/bench_1.rst](runs/bench_1.rst).
+- `make early` fails on the top once the partition's timing views exist in `build/`: the early run on the
+  synthesized top (no scan chains yet) finds that the scan outputs' bound and hold false path in
+  operation and BIST match no path. With the views absent, as in CI, the same run passes (exceptions 2
+  of 2), and the constraints before this pass's change of that bound fail the same way with the views
+  present. The constraints should give the early run of an unstitched top no scan output exceptions.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
