@@ -143,6 +143,10 @@ reason from a report, a review finding or a failing test, named in its commit me
   operation and BIST match no path. With the views absent, as in CI, the same run passes (exceptions 2
   of 2), and the constraints before this pass's change of that bound fail the same way with the views
   present. The constraints should give the early run of an unstitched top no scan output exceptions.
+- Weak points in the flow found by reading it: the hold repair after routing takes its delay cells'
+  delays from fixed figures read once from the kit's FF Liberty rather than from the loaded library;
+  the top's tree stage finds the constraints' hold uncertainty by matching a line of the SDC text; and
+  `report_stage_timing` labels every stage's summary "(ideal clocks)", after the tree too.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
