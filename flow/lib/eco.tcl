@@ -10,21 +10,7 @@ open_stage 5_2_route {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 
-# Parasitics of the routed database come from a session of their own (flow/lib/extract.tcl)
-proc eco_parasitics {stage name} {
-  global block_dir
-  set spef $block_dir/$name.spef
-  exec env STAGE=$stage SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc eco_summary {label} {
-  puts [format "eco: %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-}
+source flow/lib/eco_lib.tcl
 
 eco_parasitics 5_2_route 5_3_eco
 eco_summary "before repair"

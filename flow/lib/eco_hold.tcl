@@ -11,17 +11,12 @@ open_stage 5_3_eco {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 
+source flow/lib/eco_lib.tcl
 set block_db [ord::get_db_block]
 
-# Parasitics of the repaired database, from a session of their own (flow/lib/extract.tcl)
-set spef $block_dir/5_4_hold.before.spef
-exec env STAGE=5_3_eco SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-puts [format "eco_hold: before: setup wns %.1f ps, hold wns %.1f ps, tns %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+# Parasitics of the repaired database, from a session of their own
+eco_parasitics 5_3_eco 5_4_hold
+eco_summary "before the delay cells"
 
 # Delay cells and the least delay that each adds at the fast corner with a small load (ps), from the
 # kit's FF Liberty: the first entry of each cell's rise table
@@ -85,6 +80,7 @@ global_route -start_incremental
 set inserted 0
 set skipped 0
 set new_insts {}
+set new_ids {}
 foreach record $records {
   lassign $record name hold setup load
   set needed [expr {$margin - $hold}]
@@ -101,7 +97,9 @@ foreach record $records {
   # The first cell goes ahead of the endpoint, each further one ahead of the cell before it
   foreach cell $chain {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name eco_hold_ -net_name eco_hold_net_]
-    lappend new_insts [sta::sta_to_db_inst $buffer]
+    set db_inst [sta::sta_to_db_inst $buffer]
+    lappend new_insts $db_inst
+    dict set new_ids [$db_inst getId] 1
     set load [get_pins -of_objects $buffer -filter "direction == input"]
     incr inserted
   }
@@ -113,7 +111,7 @@ puts "eco_hold: $inserted delay cells ahead of [expr {[llength $records] - $skip
 remove_fillers
 set locked {}
 foreach inst [$block_db getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_ids [$inst getId]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
