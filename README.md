@@ -143,6 +143,9 @@ reason from a report, a review finding or a failing test, named in its commit me
   operation and BIST match no path. With the views absent, as in CI, the same run passes (exceptions 2
   of 2), and the constraints before this pass's change of that bound fail the same way with the views
   present. The constraints should give the early run of an unstitched top no scan output exceptions.
+- The filler masters are listed by the same loop in `flow/lib/route_detail.tcl` and `flow/lib/eco_hold.tcl`.
+  One procedure belongs in `flow/lib/common.tcl`, which every stage reads, so the move waits for the next
+  rebuild of both levels.
 - Weak points in the flow found by reading it: the hold repair after routing takes its delay cells'
   delays from fixed figures read once from the kit's FF Liberty rather than from the loaded library;
   the top's tree stage finds the constraints' hold uncertainty by matching a line of the SDC text; and
