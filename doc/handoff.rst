@@ -78,6 +78,12 @@ takes the slow clock-to-output delays. The models are timed in operation (``func
 written from the constraints without their input drivers, because ``write_timing_model`` counts the driver of the
 clock port into every arc. The clock sources have zero latency.
 
+A model's setup and hold arcs are single values, timed at one edge rate at the input. The setup arcs are timed with
+every data input at a 150 ps edge, and the hold arcs with a step edge, so both are pessimistic for any edge up to
+150 ps. Each data input carries ``max_transition : 150`` at every corner, and your design must meet that limit at
+the block's pins. With a faster edge only, the partition's model read a table write-data path 71.7 ps better than
+the flat netlist, where a 205 ps edge entered the partition's input delay cell (``flow/lib/model.tcl``).
+
 Note the following when you time the block with its model:
 
 - The model carries the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock

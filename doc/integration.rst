@@ -210,7 +210,8 @@ Port budgets
 
 The budget is the part of the cycle that the chip may use outside the block. The block's constraints drive each input
 with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF, and the result outputs with 20 fF. An input must not
-change before the mean clock arrival (a hold budget of 0).
+change before the mean clock arrival (a hold budget of 0). The edge at each data input pin must be at most 150 ps at
+every corner, the limit that the block's Liberty models carry.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +366,9 @@ constraints with zero source latency, no uncertainty and propagated clocks. Ever
 against each clock that its model arcs name (``clk`` where they name none), and every output gets an output delay of
 0 ps and a load of 10 fF. The level is timed on its final database with the hand-off SPEF and with its constraints
 less their input drivers, loads, port delays and ``set_max_delay`` bounds, which a Liberty model can't hold. Inputs are
-read while the outputs are unconstrained, so a path from an input through the block counts at its output only.
+read while the outputs are unconstrained, so a path from an input through the block counts at its output only. The
+level's input setup is read with a 150 ps edge at its data inputs and its input hold with a step edge, as the model
+is made (Hippocampus-PCL hand-off views, section Timing views).
 
 .. list-table::
    :header-rows: 1

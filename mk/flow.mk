@@ -146,7 +146,7 @@ $(eval $(call block_stages,pcl_top,$(PART_VIEWS),build/pcl_part/6_final.gds $(PA
 build/pcl_top/3_place.inputs: build/pcl_part/scan_chains.tsv
 
 # Partition views for the top, one corner a session
-build/pcl_part/abstract.inputs: build/pcl_part/6_final.odb $(FLOW_COMMON) flow/lib/abstract.tcl \
+build/pcl_part/abstract.inputs: build/pcl_part/6_final.odb $(FLOW_COMMON) flow/lib/abstract.tcl flow/lib/model.tcl \
     constraints/pcl_part.sdc flow-force
 	$(hash_inputs)
 

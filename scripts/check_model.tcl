@@ -34,6 +34,7 @@ proc port_slack {port direction delay_type} {
 if {$side eq "full"} {
   # Load the level as the model was made, at one corner
   source flow/lib/common.tcl
+  source flow/lib/model.tcl
   open_stage 6_final $::env(CORNER)
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
@@ -94,17 +95,33 @@ proc constrain {ports direction {remove 0}} {
 }
 
 # Read the ports of one direction into the rows, in the slack or the derated column
-proc read_direction {ports direction column} {
+proc read_direction {ports direction column {checks {setup max hold min}}} {
   upvar rows rows
   foreach entry $ports {
     lassign $entry name port_direction
     if {$port_direction ne $direction} {
       continue
     }
-    foreach {check delay_type} {setup max hold min} {
+    foreach {check delay_type} $checks {
       dict set rows $name,$check,$column [port_slack $name $direction $delay_type]
     }
   }
+}
+
+# The model times its setup arcs with the data inputs at the edge budget and its hold arcs at a step
+# edge (flow/lib/model.tcl), so the level is read the same way
+proc read_inputs {ports column} {
+  upvar rows rows
+  global side
+  if {$side ne "full"} {
+    read_direction $ports input $column
+    return
+  }
+  set inputs [model_data_inputs]
+  set_input_transition $::model_input_slew $inputs
+  read_direction $ports input $column {setup max}
+  set_input_transition 0 $inputs
+  read_direction $ports input $column {hold min}
 }
 
 set started [clock seconds]
@@ -114,15 +131,15 @@ constrain $ports input
 
 # Read the level with the derates of its constraints first, then without, as the model is made
 if {$side eq "full"} {
-  read_direction $ports input derated
+  read_inputs $ports derated
   constrain $ports output
   read_direction $ports output derated
   unset_timing_derate
   read_direction $ports output slack
   constrain $ports output 1
-  read_direction $ports input slack
+  read_inputs $ports slack
 } else {
-  read_direction $ports input slack
+  read_inputs $ports slack
   constrain $ports output
   read_direction $ports output slack
 }

@@ -1,6 +1,7 @@
 # Liberty model of a routed level for the hand-off
 
 source flow/lib/common.tcl
+source flow/lib/model.tcl
 set corner $::env(CORNER)
 set tag $corner_tag($corner)
 set out_dir $::env(OUT_DIR)
@@ -19,7 +20,7 @@ set ::env(PCL_ABSTRACT) 1
 read_sdc $::env(MODEL_SDC)
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${design}_$tag $out_dir/${design}_$tag.lib
+write_port_model ${design}_$tag $out_dir/${design}_$tag.lib
 puts "handoff: wrote $out_dir/${design}_$tag.lib"
 
 # Write the abstract in the session that asks for it

@@ -81,6 +81,53 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder put the leaf buffers of the registers in the west channel at the channel's ends,
+# where its branch points fell outside the partitions: clkbuf_leaf_1_clk_regs stood at the die's west
+# edge, 87 um from its 20 registers, which lay within 10.8 um of each other. Leaf nets are routed on
+# the signal layers, and such leaves broke the clock slew limit at the typical corner (129.0 ps against
+# 60 in the seventh routing). Each leaf buffer further than a set distance from the centre of its
+# loads is moved there, so that the long wire is its input's, which the clock layers carry.
+proc tree_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+set leaves_moved 0
+foreach net [$block getNets] {
+  set driver [driver_iterm $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+    continue
+  }
+  set sinks [net_sinks $net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    if {[tree_buffer [$iterm getInst]]} {
+      set sinks {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [inst_center $inst] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance <= $leaf_move_distance * $dbu} {
+    continue
+  }
+  place_near $inst [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] \
+    [expr {$centre_y - [[$inst getMaster] getHeight] / 2}]
+  puts [format "cts: %s moved %.1f um to the centre of its %d loads" [$inst getName] \
+    [expr {$distance / double($dbu)}] [llength $sinks]]
+  incr leaves_moved
+}
+detailed_placement
+puts "cts: $leaves_moved leaf buffers moved"
+
 # Leaf nets below a clock net: nets that drive a register or gate rather than another tree buffer
 proc leaf_nets {net} {
   return [dict get [clock_walk [list $net] {.} {^clkbuf_}] leaves]

@@ -9,6 +9,8 @@ set cts_cluster_size 20
 # the third run of the sixth routing, and their edges reached 86 ps at SS (46 ps on the tree stage's M5
 # estimate), which put 132 ps of skew on the worst path at global routing.
 set cts_cluster_diameter 25
+# A leaf buffer further than this from the centre of its loads is moved there (um)
+set leaf_move_distance 10.0
 # Margins in ps. The top repairs only at the tree stage, and the detailed routes then took 57 ps of
 # setup and 25 ps of hold from the worst paths.
 set setup_margin 40

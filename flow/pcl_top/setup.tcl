@@ -29,7 +29,6 @@ set channel 12.0
 set edge_margin 0.54
 set min_spine 50.0
 set macro_halo {1.0 1.08}
-set partition_halo {1.08 1.08}
 # The SRAM columns stand this far from the partitions' pin edges, which leaves the pins a routing
 # channel on M2 to M4 that the SRAMs' obstructions would otherwise close
 set pin_channel 4.0
@@ -61,10 +60,13 @@ set place_density 0.45
 # Setup repair at placement only sizes and swaps cells on the worst path; buffering waits for the tree
 set place_repair_timing {-sequence sizeup,swap,vt_swap -repair_tns 0 -skip_last_gasp -max_passes 200}
 # Nets of more loads than split_fanout are split into groups of at most split_group, each with its own
-# buffer. The top sets no max_wire_length, so placement adds no repeaters on long wires: with them and
-# a split of long nets of many loads, the sixth routing's global routing needed 42 extra iterations and
-# detoured nets to remove its overflow. The split of long nets is taken out of the top's placement.
+# buffer. With repeaters on long wires and a split of long nets of many loads, the sixth routing's
+# global routing needed 42 extra iterations and detoured nets to remove its overflow, so the split of
+# long nets is taken out of the top's placement. Without repeaters, the seventh routing left 11 pins
+# over the data slew limit at SS on nets of 115 to 124 um with one BUFx3 each (371 ps against 320), so
+# placement repeats wires longer than max_wire_length (um) again, without the split.
 set split_fanout 64
 set split_group 48
 set split_buffer BUFx4f_ASAP7_75t_R
+set max_wire_length 100
 set stitch_command {stitch_top {u_part0 u_part1 u_part2 u_part3} 8 5.0 build/pcl_part/scan_chains.tsv}
