@@ -4,7 +4,8 @@
 # more than a swap gives. This stage judges hold in every mode at the fast and typical corners as
 # sign-off reads them, puts delay cells ahead of the endpoints that miss, legalizes only the new cells,
 # destroys the wires of the nets whose pins changed, and routes those nets again, leaving every other
-# cell and wire where it was.
+# cell and wire where it was. Nets whose routed edges are too slow get a copy of their driver in the
+# same pass.
 
 source flow/lib/common.tcl
 source flow/$block/route.tcl
@@ -23,6 +24,7 @@ eco_summary "before the delay cells"
 set margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10.0}]
 set judged [mode_slacks 5_3_eco $block_dir/5_4_hold.spef {func shift capture bist}]
 set records {}
+set slow_slews {}
 foreach pin [repair_endpoints] {
   set name [get_full_name $pin]
   if {![dict exists $judged $name hold] || [dict get $judged $name hold] >= $margin} {
@@ -102,6 +104,77 @@ foreach record $records {
   }
 }
 puts "eco_hold: $inserted delay cells ahead of [llength $records] endpoints, $skipped left short"
+
+# Data edges after routing. A signal net whose loads see an edge slower than the target at the slow
+# corner gets a copy of its driver, fed from the same inputs, for the half of its loads on one side,
+# so that no stage is added to its paths. In the eighth routing of the top, one BUFx6f drove 44 loads
+# in the window former over 5.6 kOhm of routed wire, and 18 of them saw up to 338.6 ps against the
+# 320 ps limit, where placement had estimated the net within the limit.
+set slew_target [expr {[info exists eco_slew_target] ? $eco_slew_target : 300.0}]
+set slow_nets {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict set slow_nets [$net getId] $net
+  dict lappend slow_slews [$net getId] $slew
+}
+set copies 0
+set changed_nets {}
+dict for {id net} $slow_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set worst [tcl::mathfunc::max {*}[dict get $slow_slews $id]]
+  if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] ||
+      [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    puts [format "eco_hold: %s at %.1f ps has no driver that can be copied" [$net getName] $worst]
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [split_groups $loads [expr {([llength $loads] + 1) / 2}]] kept moved
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set copy [odb::dbInst_create $block_db [$inst getMaster] eco_slew_$copies]
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block_db eco_slew_net_$copies]
+  $copy_net setSigType SIGNAL
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach load $moved {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  lappend new_insts $copy
+  dict set new_ids [$copy getId] 1
+  lappend changed_nets $net
+  puts [format "eco_hold: %s at %.1f ps, %d of its %d loads to a copy of %s (%s)" [$net getName] $worst \
+    [llength $moved] [llength $loads] [$inst getName] [[$inst getMaster] getName]]
+  incr copies
+}
+puts "eco_hold: [dict size $slow_nets] nets over $slew_target ps at their loads, $copies drivers copied"
+incr inserted $copies
 eco_summary "after the delay cells, flow constraints"
 
 # Only the new cells move: fillers out, every other cell locked, legalize, fillers back in
@@ -129,6 +202,9 @@ foreach inst $new_insts {
       dict set touched [$net getId] $net
     }
   }
+}
+foreach net $changed_nets {
+  dict set touched [$net getId] $net
 }
 set destroyed 0
 dict for {id net} $touched {
