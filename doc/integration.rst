@@ -397,24 +397,24 @@ is an estimate.
 Known limits of this release
 ----------------------------
 
-The design is not signed off. The limits below are those listed as open for the release, with the run that measured
-each.
+The design is not released. The limits below are those listed as open, with the run that measured each.
 
 - The partition's whole sign-off passes, and so does its release run
-  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the seventh routing is routed
-  clean and passes setup and hold in every mode and corner, but its sign-off stays open on clock slew and data
-  slew (`runs/pcl_top_route_7.rst <../runs/pcl_top_route_7.rst>`_).
-- Clock slew: 176 of 3,909 clock pins of the top exceed 60 ps at TT, the worst 129.0 ps at
-  ``u_window/cur_data_q[16]_reg/CLK``. Leaf nets are routed on M2 and M3, and 18 leaves spread more than 40 um
-  (up to 95 um) although the tree was built for 25 um clusters.
-- Data slew: 11 pins exceed the 320 ps limit at SS (worst 371 ps), 3 at TT and 2 at FF, on nets of 115 to 124 um
-  that one BUFx3 drives each. The top places no repeaters on long wires in this release.
-- Flat timing of the whole die (``make flat-sta``) meets hold in every mode at SS and FF (worst +0.4 ps at SS in
-  shift and capture) and setup everywhere except at SS in operation and BIST: -71.7 ps on 21 paths of the
-  table's write data from ``u_core/tbl_wdata`` into ``u_part0`` and ``u_part2``. The top drives those
-  partition inputs through BUFx2 repeaters with up to 205 ps edges, where the partition's constraints assume a
-  BUFx4 at the pin, and the delay cell at the partition's input then takes 244 ps. The sign-off reading, through
-  the partition's timing view, passes these paths.
+  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the eighth routing is routed clean
+  and its whole sign-off run passes (`runs/pcl_top_route_8.rst <../runs/pcl_top_route_8.rst>`_). Neither
+  level's release run has been made on this build of the top.
+- Flat timing of the whole die (``make flat-sta``) meets setup in every mode at SS and FF (worst +6.7 ps at SS
+  in operation and BIST), and misses hold on paths from the top's input ports to the top's registers: by up to
+  23.2 ps at SS in shift and capture (12 paths from ``scan_in``) and by 11.0 ps at FF in every mode and at SS in
+  operation and BIST (6 to 14 paths, most from ``s_axis_tdata`` into ``u_raster/beat_data``). The port budgets
+  count from the mean clock arrival at the block's registers. In the flat reading that mean is dominated by
+  the partitions' registers, and the south partitions' registers arrive about 80 ps ahead of the north ones'
+  at SS (``u_part1`` 661.3 ps and ``u_part3`` 646.1 ps against ``u_part0`` 727.2 ps and ``u_part2`` 743.5 ps,
+  late arrival), and all four ahead of the top's registers (751.2 ps). The flat reading's reference therefore
+  stands 53 ps earlier than the hierarchical reading's (609.6 against 662.6 ps at SS, early arrival), which
+  passes these paths. The misses are at most 23.2 ps, so holding ``s_axis_tdata`` and ``scan_in`` for 25 ps
+  after the mean clock arrival, instead of the budget's 0, would cover them; no run has timed the block with
+  that budget.
 - The block is about twice its planned size: 51,627 placed cells a partition against 24,000
   (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_), and about 240,000 over the die against 113,000.
 - Throughput meets 6.5 windows a cycle by 1.8% (6.615 at the least of nine workload cases in ``+test=workload``,

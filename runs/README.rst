@@ -409,5 +409,15 @@ the last column.
      - 0 router violations; sign-off drc passes
      - 4,272
      - `pcl_top_route_7.rst <pcl_top_route_7.rst>`_
+   * - pcl_top
+     - eighth routing, leaf buffers at their loads, repeaters over 100 um, budgeted partition view: final,
+       sign-off
+     - +8.2
+     - 0
+     - +20.8
+     - 0 after 7 extra iterations
+     - 0 router violations after 28 rounds; sign-off drc passes
+     - 4,538
+     - `pcl_top_route_8.rst <pcl_top_route_8.rst>`_
 
 n/m: not measured in that run.

@@ -7,19 +7,20 @@ the table with a non-zero sensitivity code leaves as one 128-bit record, and unk
 built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), placed four times, and a top level
 (`pcl_top`) with the window former, the shared overflow table, the collector, APB, a TAP and memory BIST.
 
-![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_7.png)
+![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_8.png)
 
-The design is not signed off. The RTL changed once since the freeze: each partition's recent-key cache now
-takes only the results of chain walks, which lifts the sustained-workload run's least case from 6.377 to
-6.615 windows a cycle, so the bench passes at both levels. The partition was rebuilt from that RTL at the
-54% outline, routed clean, and both its whole sign-off run and its release run end SIGNOFF PASS
-([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). The top was rebuilt on that partition and
-routed clean in its seventh routing, with cells kept out of the west channel's mouth
-([runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst)). Its whole sign-off run passes setup and hold in
-every mode and corner, drc, lvs and the other checks, and stays open on clock slew (176 clock pins over
-60 ps at TT) and data slew (11 pins over 320 ps at SS). Flat timing of the die meets hold everywhere and
-misses setup at SS in operation and BIST by 71.7 ps on 21 table write-data paths into two partitions.
-Every open check is listed in `signoff/pending`, and the open items are below.
+Both levels' whole sign-off runs pass on the final databases of this build, each with nothing pending;
+the design is not released, and flat timing of the die misses hold on a few input-port paths of the top
+(below). The RTL changed once since the freeze: each partition's recent-key cache now takes only the
+results of chain walks, which lifts the sustained-workload run's least case from 6.377 to 6.615 windows a
+cycle. The partition was rebuilt from that RTL at the 54% outline and routed clean; its whole sign-off run
+and its release run end SIGNOFF PASS ([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). The top was
+rebuilt on that partition in its eighth routing, with the leaf buffers of its clock tree moved to their
+loads, repeaters on wires over 100 um and the partition's timing view timed against a 150 ps input edge
+([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)); it routed clean and its whole sign-off run ends
+SIGNOFF PASS. Flat timing of the die meets setup in every mode at SS and FF, and misses hold by up to
+23.2 ps at SS in shift and capture and by 11.0 ps in every mode at FF, on 6 to 14 paths from the top's
+input ports (`scan_in`, `s_axis_tdata`) to the top's registers. The open items are below.
 
 ## Targets and results
 
@@ -29,25 +30,25 @@ Every open check is listed in `signoff/pending`, and the open items are below.
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, bench at commit bbeb0a5 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, bench at commit bbeb0a5 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +4.6 ps at SS, hold +15.0 ps, in every mode | [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), database of commit a38e1fa, sign-off at bbeb0a5 |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | hold met in every mode and corner (worst +0.4 ps at SS in shift and capture); setup met except at SS in func and bist, -71.7 ps on 21 paths from `u_core/tbl_wdata` into `u_part0` and `u_part2` | `make flat-sta`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commit a38e1fa, constraints of bbeb0a5 |
-| Detailed routing, top | no violation | 0 after 16 rounds (53.5 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commit a38e1fa |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes every item: setup +8.2 ps at SS in func and bist, hold +20.8 ps at FF | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | setup met in every mode (worst +6.7 ps at SS in func and bist); hold missed: -23.2 ps at SS in shift and capture (12 paths from `scan_in`), -11.0 ps at FF in every mode and at SS in func and bist (6 to 14 paths from `s_axis_tdata` and `scan_in`) | `make flat-sta`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Detailed routing, top | no violation | 0 after 28 rounds (103.6 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | Detailed routing, partition | no violation | 0 after 6 rounds (54 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Global routing, top | no overflow | 0, 5 extra iterations | [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commit a38e1fa |
+| Global routing, top | no overflow | 0, 7 extra iterations | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 696.1 ps at SS, 504.2 ps at TT, 391.1 ps at FF in every mode; spread 172.3 ps at SS over all of them (663.3 to 835.5 ps); port registers at most 31.8 ps from the mean; partitions' registers as in the partition row after their clock pins; sign-off `clocks` open on clock slew | `make clock-ports-pcl_top`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commit a38e1fa, constraints of bbeb0a5 |
-| Die area, top | goal at most 120,800 um2 | 119,710 um2 (409.37 x 292.41 um); sign-off `goals` passes | [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), database of commit a38e1fa, sign-off at bbeb0a5 |
-| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, commit a38e1fa |
-| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, commit a38e1fa |
-| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), final databases | `make check-chains-pcl_part check-chains-pcl_top`, commits 9de4fc1 and a38e1fa |
+| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 707.6 ps at SS, 512.9 ps at TT, 397.8 ps at FF in every mode (sign-off's figures); skew 163.2 ps over all of them, port registers within 38.5 ps of the mean; worst clock edge 41.9 ps; sign-off `clocks` passes | sign-off figures, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches, final databases | `make check-chains-pcl_part check-chains-pcl_top`, commit 9de4fc1 and [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | Instances a partition | 24,000 planned | 46,830 synthesized | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Instances at the top | 17,000 planned | 33,711 placed standard cells (27,739 synthesized) | `make check-vt`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commit a38e1fa |
-| SLVT share | at most 28% | 1.41% at the top, 0.66% in the partition, 0.77% over the die, final databases | `make check-vt`, commits 9de4fc1 and a38e1fa |
-| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.3 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commit 9de4fc1; database of commit a38e1fa, sign-off at bbeb0a5 |
+| Instances at the top | 17,000 planned | 35,738 placed standard cells (27,739 synthesized) | `make check-vt`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| SLVT share | at most 28% | 2.99% at the top, 0.66% in the partition, 1.01% over the die, final databases | `make check-vt`, commit 9de4fc1 and [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1; [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top 31.8 ps at SS, 16.1 ps at TT, 23.2 ps at FF for `clk` in every mode, 3.3 ps for `pclk`, 15.0 ps for `tck`; partition 25.4 ps, sign-off `clocks` passes | `make clock-ports-pcl_top`, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit a38e1fa, constraints of bbeb0a5; partition commit 9de4fc1 |
-| Idle standard-cell power | at most 15% of full load | 4.75% at TT, 9.69% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commits 9de4fc1 and a38e1fa |
+| Idle standard-cell power | at most 15% of full load | 4.67% at TT, 9.86% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commits 9de4fc1 and a38e1fa |
 | Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commits 9de4fc1 and a38e1fa |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of commits 9de4fc1 and a38e1fa |
@@ -109,29 +110,23 @@ Changes since the freeze:
 
 ## Open items
 
-- Top clock slew: 176 of 3,909 clock pins over 60 ps at TT, worst 129.0 ps at
-  `u_window/cur_data_q[16]_reg/CLK`. Leaf nets are routed on M2 and M3, since global routing keeps only the
-  nets above the leaves on the clock layers, and 18 leaves spread over 40 um (up to 95 um) although the tree
-  is built for 25 um clusters. The tree stage's split of leaves spread over 60 um split only one. The last
-  routed top before (commit cf31f52) had 9 such pins at 40 um clusters, so the smaller diameter did not
-  help; splitting the long leaves after the tree is built, and routing leaves on M4 and up, are the next
-  steps ([runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst)).
-- Top data slew: 11 pins over 320 ps at SS (worst 371 ps), on nets of 115 to 124 um that one BUFx3 drives
-  each. The top sets no `max_wire_length` since repeaters and the long-net split together detoured global
-  routing in the sixth routing; repeaters alone have not been tried.
-- Flat setup at SS in func and bist: -71.7 ps on 21 paths of the table's write data from
-  `u_core/tbl_wdata` into `u_part0` and `u_part2`, which the sign-off reading through the partition's
-  timing view passes. The top reaches those partition inputs through BUFx2 repeaters with up to 205 ps
-  edges, where the partition's constraints assume a BUFx4 at the pin, and the delay cell at the partition's
-  input then takes 244 ps. A slew limit on the partition's inputs in its timing view, which the top's repair
-  would honor, is the fix at the cause.
-- A rerun of the top from global placement, started to bring the build in line with the constraints of
-  commit bbeb0a5, gave a different global routing (149 hold buffers against 154) on a machine that was also
-  running two sign-off runs, so the flow did not repeat exactly; it was stopped, and the signed-off top is
-  the database of commit a38e1fa.
-- Release 1.0 is not made: the top's sign-off is open, and `make signoff` from a clean clone has not been
-  run. `make handoff` built the 21 views of both levels from these databases, and `make check-model` passes
-  for both levels' Liberty models at SS, TT and FF ([runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst)).
+- Flat hold at the top's input ports: -23.2 ps at SS in shift and capture on 12 paths from `scan_in`
+  (worst `scan_in[14]` to `u_collect/buf_data_q[3][19]_reg/SI`), and -11.0 ps at FF in every mode and at SS
+  in func and bist on paths from `s_axis_tdata` to `u_raster/beat_data` (worst bit 41). The hierarchical
+  reading passes the same paths (+42.1 ps at SS on `s_axis_tdata[41]`), because the port budgets count from
+  the mean clock arrival at the block's registers, and that reference is 662.6 ps at SS through the
+  partitions' timing views but 609.6 ps over the flat die's registers, most of which are the partitions'.
+  The top's tree stage balances the top's registers to the partitions' registers from the view's clock
+  tree arcs and the partition pins' arrival at that step (753.9 ps), while the partition pins end at 283.2 ps
+  (`u_part1`) and 354.0 ps (`u_part0`) in the hierarchical reading of the final database, so the top's registers stand later than the partitions'. Balancing
+  the top to the partitions' registers as routed, which also shortens the top's nine delay stages, is the
+  next change; it reruns the top from its tree stage
+  ([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)).
+- Insertion delay at the top was not shortened: nine delay stages at the port, as in the seventh routing.
+- The top's flow did not repeat exactly under load in the seventh routing (a rerun's global routing
+  differed); whether the eighth routing repeats was not tried.
+- Release 1.0 is not made: `signoff run --release` on the top and `make signoff` from a clean clone have
+  not been run on this build, and flat hold is open.
 - Throughput is 6.615 windows a cycle at the least of nine workload cases, 1.8% over 6.5
   ([runs/bench_3.rst](runs/bench_3.rst)). Eight cache entries measured 6.825 for about 400 um2 a
   partition, the next step if more margin is needed.
@@ -153,8 +148,8 @@ Changes since the freeze:
   `rtl/pcl_part_rob.sv:129` and `rtl/pcl_part_table.sv:40` changed only when a result is known, and the
   latency bounds of the `repeats` case in `+test=latency` now catch them.
 - The hold repair after routing judges func, shift, capture and bist at FF and TT in sessions of one mode and
-  corner. On the seventh routing of the top it found no endpoint under its 10 ps margin. Its DRT-1231 retry
-  has not yet been seen to run.
+  corner, in the hierarchical reading. On the eighth routing of the top it found no endpoint under its 10 ps
+  margin, and its slew step copied one driver. Its DRT-1231 retry has not yet been seen to run.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
