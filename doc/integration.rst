@@ -177,32 +177,33 @@ chip's registers that talk to the block to that arrival, or take the difference 
      - Insertion delay, FF
    * - ``clk``
      - ``func``, ``bist``
-     - 696.1 ps
-     - 504.2 ps
-     - 391.1 ps
+     - 707.2 ps
+     - 512.6 ps
+     - 397.6 ps
    * - ``clk``
      - ``shift``, ``capture``
-     - 696.1 ps
-     - 504.2 ps
-     - 391.1 ps
+     - 707.2 ps
+     - 512.6 ps
+     - 397.6 ps
    * - ``pclk``
      - all
-     - 153.2 ps
-     - 106.5 ps
-     - 80.6 ps
+     - 153.3 ps
+     - 106.7 ps
+     - 80.8 ps
    * - ``tck``
      - all
-     - 155.9 ps
-     - 112.1 ps
-     - 87.8 ps
+     - 163.9 ps
+     - 117.5 ps
+     - 91.4 ps
 
-The figures are the mean arrival at the top's own registers of each clock on the final layout of commit
-a38e1fa (``make clock-ports-pcl_top``, `runs/pcl_top_route_7.rst <../runs/pcl_top_route_7.rst>`_). The
-registers on port paths lie at most 31.8 ps from that mean for ``clk`` at SS, 16.1 ps at TT and 23.2 ps at
-FF in every mode, 3.3 ps for ``pclk`` and 15.0 ps for ``tck``. Over all of the top's ``clk`` registers the
-arrival spreads from 663.3 to 835.5 ps at SS, because of the slow leaves listed under Known limits. The
-partitions' registers see the clock through their own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at
-FF after their clock pins (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_).
+The figures are the mean arrival of each clock that the constraints count from, on the final layout of the
+eighth routing (database of commit 40fd5ea; ``make clock-ports-pcl_top``, `runs/pcl_top_route_8.rst
+<../runs/pcl_top_route_8.rst>`_). The registers on port paths lie at most 31.5 ps from that mean for ``clk``
+at SS, 20.3 ps at TT and 14.5 ps at FF in operation and BIST, and at most 38.9, 35.8 and 33.3 ps in shift and
+capture; 5.0 ps for ``pclk`` and 17.9 ps for ``tck``. The partitions' registers see the clock through their
+own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after their clock pins
+(`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). Timed flat, the die's registers have an earlier
+mean than these figures, because the south partitions are clocked ahead of the rest (section Known limits).
 
 
 Port budgets
@@ -387,8 +388,9 @@ is made (Hippocampus-PCL hand-off views, section Timing views).
 The check also reads the level with the derates of its constraints and reports how far the model's slack exceeds
 that reading, since the model carries no derate. ``make check-model-bad`` shortens the SS setup arc of
 ``s_axis_tvalid`` in a copy of the top's model by 60 ps on both edges and requires the check to fail on that port.
-Note that the models are optimistic for hold on the block's outputs, by up to 74.5 ps at SS on the final layout, so
-you must time hold at the block's outputs with the block's netlist and SPEF rather than with its model.
+Note that the models are optimistic for hold on the block's outputs, by up to 72.3 ps at SS on the final layout
+of the eighth routing, so you must time hold at the block's outputs with the block's netlist and SPEF rather than
+with its model.
 
 The SRAM models of the kit have a typical timing view only, so timing that rests on them, the Liberty model included,
 is an estimate.

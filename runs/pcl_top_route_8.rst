@@ -225,3 +225,6 @@ with 39 lockup latches and 901 to 902 in the partition; idle power 4.67% of full
 ``make scan-shift-pcl_top`` (32 chains at both tester skews, 64 runs), ``make bist-netlist`` (4 runs) and
 ``make xcheck-netlist``. The partition's netlist did not change, so its scan-shift run of
 ``pcl_part_route_6.rst`` stands.
+``make handoff`` built the 21 views of both levels with the manifest, and ``make check-model`` passes for
+both levels at SS, TT and FF (input setup and hold within 0.01 ps of the level read the same way; the models
+are optimistic for hold at the outputs by up to 72.3 ps at SS, at ``m_axis_tdata[35]``).

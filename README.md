@@ -47,18 +47,17 @@ input ports (`scan_in`, `s_axis_tdata`) to the top's registers. The open items a
 | Instances at the top | 17,000 planned | 35,738 placed standard cells (27,739 synthesized) | `make check-vt`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | SLVT share | at most 28% | 2.99% at the top, 0.66% in the partition, 1.01% over the die, final databases | `make check-vt`, commit 9de4fc1 and [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
 | IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1; [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top 31.8 ps at SS, 16.1 ps at TT, 23.2 ps at FF for `clk` in every mode, 3.3 ps for `pclk`, 15.0 ps for `tck`; partition 25.4 ps, sign-off `clocks` passes | `make clock-ports-pcl_top`, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit a38e1fa, constraints of bbeb0a5; partition commit 9de4fc1 |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top `clk` 31.5 ps at SS, 20.3 ps at TT, 14.5 ps at FF in func and bist, 38.9, 35.8 and 33.3 ps in shift and capture; 5.0 ps for `pclk`, 17.9 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | `make clock-ports-pcl_top`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea; partition [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Idle standard-cell power | at most 15% of full load | 4.67% at TT, 9.86% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commits 9de4fc1 and a38e1fa |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_7.rst](runs/pcl_top_route_7.rst), commits 9de4fc1 and a38e1fa |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of commits 9de4fc1 and a38e1fa |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains (64 runs) and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea; partition commit 9de4fc1 |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of the database of commit 40fd5ea |
 
 The bench, coverage and mutant figures come from each level's whole sign-off run: the bench and coverage
 pass at both levels, the partition's mutants reach 100% (90% in control logic), and the top's survivors
 are three, each argued equivalent at the ports ([runs/mutants_3.rst](runs/mutants_3.rst)). Top figures are
-those of the seventh routing, built at commit a38e1fa and signed off with the constraints of commit
-bbeb0a5, whose one change (the lockup latches' false path follows buffers) touches only the sign-off
-modes' branch of the constraints. Timing and electrical figures are sign-off's, on extracted parasitics,
+those of the eighth routing, whose database was built with the flow of commit 40fd5ea (the top rebuilt
+from synthesis at commit 63d00e4, its post-route stage run again at 40fd5ea). Timing and electrical figures are sign-off's, on extracted parasitics,
 unless a row names the flow; every path through an SRAM rests on the kit's typical-only model.
 
 ## Running it
@@ -126,7 +125,9 @@ Changes since the freeze:
 - The top's flow did not repeat exactly under load in the seventh routing (a rerun's global routing
   differed); whether the eighth routing repeats was not tried.
 - Release 1.0 is not made: `signoff run --release` on the top and `make signoff` from a clean clone have
-  not been run on this build, and flat hold is open.
+  not been run on this build, and flat hold is open. `make handoff` built the 21 views of both levels from
+  these databases, and `make check-model` passes for both levels' Liberty models at SS, TT and FF, with
+  the models' setup arcs timed at a 150 ps input edge ([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)).
 - Throughput is 6.615 windows a cycle at the least of nine workload cases, 1.8% over 6.5
   ([runs/bench_3.rst](runs/bench_3.rst)). Eight cache entries measured 6.825 for about 400 um2 a
   partition, the next step if more margin is needed.
