@@ -403,8 +403,8 @@ The design is not released. The limits below are those listed as open, with the 
 
 - The partition's whole sign-off passes, and so does its release run
   (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the eighth routing is routed clean
-  and its whole sign-off run passes (`runs/pcl_top_route_8.rst <../runs/pcl_top_route_8.rst>`_). Neither
-  level's release run has been made on this build of the top.
+  and its whole sign-off run and its release run pass (`runs/pcl_top_route_8.rst
+  <../runs/pcl_top_route_8.rst>`_).
 - Flat timing of the whole die (``make flat-sta``) meets setup in every mode at SS and FF (worst +6.7 ps at SS
   in operation and BIST), and misses hold on paths from the top's input ports to the top's registers: by up to
   23.2 ps at SS in shift and capture (12 paths from ``scan_in``) and by 11.0 ps at FF in every mode and at SS in

@@ -114,6 +114,11 @@ record`` in 36 minutes: every check passed except ``record``, whose one miss was
 
    SIGNOFF PASS pcl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+A whole run without ``--record`` on the same database then ended ``SIGNOFF PASS pcl_top: 30 passed; not
+applicable: frozen, antenna, rebuilt, faults`` in 36 minutes, and the release run (``signoff run
+signoff/pcl_top.toml --release -j 10 --out build/signoff/pcl_top.release``) ended with the same line in 23
+minutes.
+
 The partition's whole run on its unchanged database, with the new views in place
 (``signoff run signoff/pcl_part.toml -j 4 --out build/signoff/pcl_part.now``), ended ``SIGNOFF PASS pcl_part:
 29 passed`` in 43 minutes.
@@ -212,9 +217,46 @@ at SS, the hierarchical reading a reference at 662.6 ps. A session that loads th
 The trunk to the partitions' root gates has the same number of repeaters on every branch, but the branches
 to the south partitions are shorter (the clock port is at the south edge), so those partitions are clocked
 about 80 ps ahead of the north ones, and the die's mean falls well ahead of the top's registers. The tree
-stage balanced the top's registers to an estimate of 753.9 ps for the partitions' registers. The next change
-is to balance the trunk's branches by delay and the top's registers to the partitions' registers as timed,
-which reruns the top from its tree stage; it was not made in this run.
+stage balanced the top's registers to an estimate of 753.9 ps for the partitions' registers.
+
+Trial of the fix at the tree stage
+----------------------------------
+
+A trial on a branch of its own (``trunk-balance``, commit 67eec1e; not on main, not routed) reran the tree
+stage and global routing on this run's placement, at 4 threads instead of the flow's 12, with two changes in
+``flow/pcl_top/cts.tcl``: each trunk branch whose partition pin is clocked more than half a stage ahead of
+the latest gets delay stages ahead of its root gate, and the register chain at the port is measured again
+with its stages in place and rebuilt until the top's registers and the partitions' are within half a stage.
+The first estimate is taken while the port still drives the whole tree; in the trial it read the
+partitions' registers at 822.2 ps, and with the chain in place 743.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - Trial
+   * - partition pins at the tree stage, SS
+     - 364.3 to 475.9 ps before the balance
+     - 475.8 to 489.6 ps (1 stage for ``u_part0``, 4 each for ``u_part1`` and ``u_part3``)
+   * - register chain; top and partition registers
+     - 9 stages; 771.7 and 753.9 ps (estimate before the chain)
+     - 9 stages; 738.4 and 743.4 ps (with the chain in place)
+   * - tree stage setup, hold
+     - -22.7, +0.5 ps
+     - +32.9, +23.8 ps
+   * - global routing setup (TNS), hold
+     - -113.6 (-3,591.8), +19.5 ps
+     - -63.7 (-296.1), +21.0 ps
+   * - flat hold at SS in capture on the tree stage's estimate
+     - -1.6 ps (``rst_n``); ``scan_in[14]`` +11.8 ps
+     - -16.3 ps, ``u_part2/u_rob/res_data[54]_reg`` into ``u_collect/in_data_q[2][54]_reg``
+
+On the tree stage's estimate no input-port path is among the trial's ten worst hold paths, which are all
+from the north partitions' result registers into the collector; how far the port paths stand above them was
+not read. Those result paths miss by up to 16.3 ps at SS in capture and func. The top's hold repair does not see those paths,
+because the partition's view holds the late clock-to-output arrival only. The trial has not been routed,
+and the flow on main is the one that built this run.
 
 Own checks on the final databases
 ---------------------------------

@@ -18,7 +18,7 @@ and its release run end SIGNOFF PASS ([runs/pcl_part_route_6.rst](runs/pcl_part_
 rebuilt on that partition in its eighth routing, with the leaf buffers of its clock tree moved to their
 loads, repeaters on wires over 100 um and the partition's timing view timed against a 150 ps input edge
 ([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)); it routed clean and its whole sign-off run ends
-SIGNOFF PASS. Flat timing of the die meets setup in every mode at SS and FF, and misses hold by up to
+SIGNOFF PASS, as does its release run (`signoff run --release`). Flat timing of the die meets setup in every mode at SS and FF, and misses hold by up to
 23.2 ps at SS in shift and capture and by 11.0 ps in every mode at FF, on 6 to 14 paths from the top's
 input ports (`scan_in`, `s_axis_tdata`) to the top's registers. The open items are below.
 
@@ -124,8 +124,9 @@ Changes since the freeze:
 - Insertion delay at the top was not shortened: nine delay stages at the port, as in the seventh routing.
 - The top's flow did not repeat exactly under load in the seventh routing (a rerun's global routing
   differed); whether the eighth routing repeats was not tried.
-- Release 1.0 is not made: `signoff run --release` on the top and `make signoff` from a clean clone have
-  not been run on this build, and flat hold is open. `make handoff` built the 21 views of both levels from
+- Release 1.0 is not made: flat hold is open and `make signoff` from a clean clone has not been run. The
+  release runs of sign-off pass at both levels (the top's on this build, the partition's in
+  [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). `make handoff` built the 21 views of both levels from
   these databases, and `make check-model` passes for both levels' Liberty models at SS, TT and FF, with
   the models' setup arcs timed at a 150 ps input edge ([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)).
 - Throughput is 6.615 windows a cycle at the least of nine workload cases, 1.8% over 6.5
