@@ -24,7 +24,6 @@ eco_summary "before the delay cells"
 set margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10.0}]
 set judged [mode_slacks 5_3_eco $block_dir/5_4_hold.spef {func shift capture bist}]
 set records {}
-set slow_slews {}
 foreach pin [repair_endpoints] {
   set name [get_full_name $pin]
   if {![dict exists $judged $name hold] || [dict get $judged $name hold] >= $margin} {
@@ -111,6 +110,7 @@ puts "eco_hold: $inserted delay cells ahead of [llength $records] endpoints, $sk
 # in the window former over 5.6 kOhm of routed wire, and 18 of them saw up to 338.6 ps against the
 # 320 ps limit, where placement had estimated the net within the limit.
 set slew_target [expr {[info exists eco_slew_target] ? $eco_slew_target : 300.0}]
+# Each slow net by id, with the slowest edge at its loads
 set slow_nets {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
@@ -121,12 +121,15 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  dict set slow_nets [$net getId] $net
-  dict lappend slow_slews [$net getId] $slew
+  set id [$net getId]
+  if {![dict exists $slow_nets $id] || $slew > [lindex [dict get $slow_nets $id] 1]} {
+    dict set slow_nets $id [list $net $slew]
+  }
 }
 set copies 0
 set changed_nets {}
-dict for {id net} $slow_nets {
+dict for {id entry} $slow_nets {
+  lassign $entry net worst
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -137,7 +140,6 @@ dict for {id net} $slow_nets {
       lappend loads [list $iterm $x $y]
     }
   }
-  set worst [tcl::mathfunc::max {*}[dict get $slow_slews $id]]
   if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] ||
       [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] getType] ne "CORE"} {
     puts [format "eco_hold: %s at %.1f ps has no driver that can be copied" [$net getName] $worst]
@@ -174,7 +176,6 @@ dict for {id net} $slow_nets {
   incr copies
 }
 puts "eco_hold: [dict size $slow_nets] nets over $slew_target ps at their loads, $copies drivers copied"
-incr inserted $copies
 eco_summary "after the delay cells, flow constraints"
 
 # Only the new cells move: fillers out, every other cell locked, legalize, fillers back in
@@ -231,7 +232,7 @@ proc access_point_pin {log} {
   close $file
   return $pin
 }
-if {$inserted} {
+if {$inserted || $copies} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $block_dir/5_4_hold.drc.rpt -verbose 1} message]} {
