@@ -38,6 +38,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+# Where the partitions are read as their timing views, each output's clock-to-output arc is the one of
+# the partition's max analysis. Its min analysis, with the smaller pin capacitances and edges of the
+# fast side, put every output earlier: at 0.862 to 0.943 of the view's arc at SS, TT and FF on the
+# partition's sixth routing, with no derate on either side. Without an allowance the top's hold
+# repair and the hierarchical reading judged the paths from the partitions' outputs late, and the
+# flat reading of the trunk-balanced tree stage missed hold by 16.3 ps on them. So the views' arcs take
+# the early derate times 0.86 in min analysis. The flat reading has no such cell.
+set partition_views [get_lib_cells -quiet */pcl_part]
+if {[llength $partition_views]} {
+  set_timing_derate -early [expr {0.95 * 0.86}] -cell_delay $partition_views
+}
 
 # Test and BIST selects
 # test_mode is the TAP's SCAN_MODE register, bist_mode the clk synchronizer of the TAP's MBIST_RUN

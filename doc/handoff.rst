@@ -89,8 +89,12 @@ Note the following when you time the block with its model:
 - The model carries the block's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock
   pin. They count only on a propagated clock, so set your clocks propagated.
 - The model carries no on-chip variation derate. Apply your own margins for the block's internal paths.
-- The clock-to-output arcs hold the late arrival only, so hold checks on paths from the block's outputs are
-  optimistic.
+- The clock-to-output arcs hold the arrival of the block's max analysis only, so hold checks on paths from the
+  block's outputs are optimistic. ``write_timing_model`` writes no min arcs, and it ignores derates. The block's
+  min analysis, with the fast side's pin capacitances and edges, reached each output earlier, so apply an early
+  derate to the model's cell delays: 0.76 times your own early derate for ``pcl_top`` (``make check-model`` holds
+  the model to that figure at every corner). The top applies 0.86 times its early derate to the partition's
+  views in the same way (``constraints/pcl_top.sdc``, section Derates).
 
 The SPEF is extracted once for each level, because the kit's extraction rules have one corner. Read the same file at
 SS, TT and FF. The SDC files are the top's constraints resolved with ``write_sdc`` on the final database, one mode a

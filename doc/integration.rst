@@ -381,7 +381,9 @@ is made (Hippocampus-PCL hand-off views, section Timing views).
    * - output setup (clock to output)
      - at most 5 ps; the model may be pessimistic, because its clock tree arc is the latest latency of the tree
    * - output hold
-     - reported, not held, because the model's clock-to-output arcs hold the late arrival only
+     - the level's earliest arrival at each output at least the model's early allowance times the model's
+       arc: 0.86 for ``pcl_part``, which the top's constraints apply to its views, and 0.76 for ``pcl_top``,
+       which you apply (see below)
    * - a port timed in one session only
      - fails
 

@@ -82,8 +82,13 @@ handoff: handoff-chains
 
 # Liberty models against their level's port timing at every corner
 MODEL_CHECK_DIR := $(CHECK_DIR)/model
+# The early allowance of each model: the factor on its clock-to-output arcs in min analysis, beyond the
+# instantiating level's early derate. The partition's is the one that constraints/pcl_top.sdc applies to
+# the partition's views; the top's is the one that the integration notes give the chip.
+MODEL_EARLY_pcl_part := 0.86
+MODEL_EARLY_pcl_top := 0.76
 model_check = $(PYTHON) scripts/check_model.py $(1) $(2) $(HANDOFF)/$(1)_$(2).lib --spef $(HANDOFF)/$(1).spef \
-    --out $(MODEL_CHECK_DIR)
+    --out $(MODEL_CHECK_DIR) --early $(MODEL_EARLY_$(1))
 
 check-model-pcl_part check-model-pcl_top: check-model-%:
 	$(call run_check,$(call model_check,$*,SS) && $(call model_check,$*,TT) && $(call model_check,$*,FF),model_$*)
@@ -101,4 +106,7 @@ check-model-bad:
 	  $(HANDOFF)/pcl_top_SS.lib > $(BAD_MODEL)
 	test $$(diff $(HANDOFF)/pcl_top_SS.lib $(BAD_MODEL) | grep -c '^>') -eq 2
 	$(call expect_failure,$(PYTHON) scripts/check_model.py pcl_top SS $(BAD_MODEL) --spef $(HANDOFF)/pcl_top.spef \
-	  --out $(CHECK_DIR)/bad/model --level-from $(MODEL_CHECK_DIR),model,FAIL s_axis_tvalid setup)
+	  --out $(CHECK_DIR)/bad/model --level-from $(MODEL_CHECK_DIR) --early $(MODEL_EARLY_pcl_top),model,FAIL s_axis_tvalid setup)
+	@echo "check-model-bad: the good top model with an early allowance of 0.99 must fail on its outputs' hold"
+	$(call expect_failure,$(PYTHON) scripts/check_model.py pcl_top SS $(HANDOFF)/pcl_top_SS.lib --spef $(HANDOFF)/pcl_top.spef \
+	  --out $(CHECK_DIR)/bad/early --level-from $(MODEL_CHECK_DIR) --early 0.99,model_early,FAIL early)

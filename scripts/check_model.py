@@ -133,9 +133,14 @@ def value(text):
     return float(text) if text not in ("", None) else None
 
 
-def compare(full, model, tolerance):
+def compare(full, model, tolerance, early):
+    """Compare the model's port slacks with the level's. An output's hold slack is its earliest arrival,
+    which the model's clock-to-output arc, timed on the level's latest path, overstates: the level's
+    arrival over the model's must not fall below the early allowance that the level that instantiates the
+    model applies to its arcs."""
     failures = []
     figures = {}
+    ratio = {"value": None, "port": ""}
     for key in sorted(full):
         port, check = key
         direction = full[key]["direction"]
@@ -157,14 +162,25 @@ def compare(full, model, tolerance):
             entry["worst_port"] = port
         if derated is not None:
             entry["derate"] = max(entry["derate"], estimate - derated)
-        # The model's clock-to-output arcs hold the late arrival only, so output hold is read, not held
+        # The model's clock-to-output arcs hold the late arrival only, so output hold is held to the early
+        # allowance, not to the tolerance
         if check == "hold" and direction == "output":
             entry["worst"] = max(entry["worst"], difference)
+            if estimate <= 0:
+                failures.append(f"{port} hold: model arrival {estimate:.1f} ps, no ratio to the level's")
+            elif ratio["value"] is None or reference / estimate < ratio["value"]:
+                ratio["value"], ratio["port"] = reference / estimate, port
             continue
         if difference > tolerance or (direction == "input" and difference < -tolerance):
             failures.append(f"{port} {check}: model slack {estimate:.1f} ps, level {reference:.1f} ps "
                             f"({difference:+.1f} ps, tolerance {tolerance:.1f} ps)")
-    return figures, failures
+    if early is not None:
+        if ratio["value"] is None:
+            failures.append("early: no output hold was read")
+        elif ratio["value"] < early:
+            failures.append(f"early {ratio['port']}: level's earliest arrival {ratio['value']:.3f} of the model's, "
+                            f"under the early allowance {early:.3f}")
+    return figures, failures, ratio
 
 
 def main():
@@ -176,6 +192,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the sessions' files")
     parser.add_argument("--level-from", help="take the level's port timing from an earlier run's folder")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE)
+    parser.add_argument("--early", type=float, required=True,
+                        help="the early allowance on the model's clock-to-output arcs (a ratio)")
     arguments = parser.parse_args()
 
     level, corner = arguments.level, arguments.corner
@@ -219,8 +237,8 @@ def main():
         run_session({**common, "SIDE": "model", "MODEL": arguments.model, "WRAPPER": f"{stem}.wrapper.v",
                      "WRAPPER_TOP": top, "OUT": f"{stem}.model.tsv"}, f"{stem}.model.log")
 
-        figures, failures = compare(read_slacks(f"{level_stem}.level.tsv"), read_slacks(f"{stem}.model.tsv"),
-                                    arguments.tolerance)
+        figures, failures, ratio = compare(read_slacks(f"{level_stem}.level.tsv"),
+                                           read_slacks(f"{stem}.model.tsv"), arguments.tolerance, arguments.early)
     except Exception as error:
         say(f"FAIL: the check could not run: {error}")
         return 1
@@ -228,6 +246,9 @@ def main():
     for group, entry in sorted(figures.items()):
         say(f"{level} {corner} {group}: {entry['ports']} ports, largest difference {entry['worst']:+.2f} ps "
             f"at {entry['worst_port'] or '-'}, model over the derated level by at most {entry['derate']:.1f} ps")
+    if ratio["value"] is not None:
+        say(f"{level} {corner} output hold: the level's earliest arrival is at least {ratio['value']:.3f} of the "
+            f"model's arc (at {ratio['port']}), early allowance {arguments.early:.3f}")
     for message in failures[:20]:
         say(f"FAIL {message}")
     if len(failures) > 20:

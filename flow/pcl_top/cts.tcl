@@ -329,6 +329,46 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: %d tree buffers over %.1f ps made %s" $upsized $clock_slew_target $largest_buffer]
 
+# The trunk has the same number of repeaters on every branch, but the branches to the south partitions
+# are shorter, since the clock port is on the south edge. In the eighth routing the south partitions'
+# registers were clocked about 80 ps ahead of the north ones' at SS in the flat reading (661.3 and
+# 646.1 ps against 727.2 and 743.5 ps), which put the die's mean clock arrival, from which the port
+# budgets count, 53 ps ahead of the hierarchical reading's, and flat hold missed on the top's input
+# ports. A branch whose partition pin is clocked more than half a delay stage ahead of the latest gets
+# delay stages ahead of its root gate.
+set part_arrivals {}
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  dict set part_arrivals $part [get_property [get_pins $part/clk] arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $part_arrivals]]
+set trunk_stages 0
+foreach gate $root_gates part {u_part0 u_part1 u_part2 u_part3} {
+  set stages [expr {int(round(($latest - [dict get $part_arrivals $part]) / $register_chain_delay))}]
+  if {!$stages} {
+    continue
+  }
+  set clock_iterm [$gate findITerm CLK]
+  set net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  lassign [inst_center $gate] gate_x gate_y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [new_inst $register_chain_cell clk_${part}_delay_$stage $gate_x $gate_y]
+    [$buffer findITerm A] connect $net
+    set net [new_net clk_${part}_delay_${stage}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $clock_iterm connect $net
+  incr trunk_stages $stages
+  puts [format "cts: %s clocked at %.1f ps, %.1f ps ahead of the latest partition, %d delay stages" $part \
+    [dict get $part_arrivals $part] [expr {$latest - [dict get $part_arrivals $part]}] $stages]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  puts [format "cts: %s clock pin at %.1f ps" $part [get_property [get_pins $part/clk] arrival_max_rise]]
+}
+
 # Mean clock arrival at the slow corner of the top's registers and of the partitions' registers,
 # the latter from the partitions' clock pins and the insertion delay that their views give
 proc view_insertion {file} {
@@ -353,26 +393,61 @@ set top_mean [mean_arrival $top_pins]
 set part_mean [expr {[mean_arrival $part_pins] + $part_insertion}]
 puts [format "cts: top registers at %.1f ps, partition registers at %.1f ps" $top_mean $part_mean]
 
-# Delay the register trunk by the difference, with a chain of buffers at the port
-set stages [expr {max(0, int(round(($part_mean - $top_mean) / $register_chain_delay)))}]
-if {$stages} {
-  set register_trunk [new_net clk_register_trunk]
-  foreach iterm [$clk_net getITerms] {
-    if {[$iterm getInst] ne $part_root && [$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $register_trunk
+# Delay the register trunk by the difference, with a chain of buffers at the port. The first estimate
+# is taken while the port still drives the whole tree, which slowed the partitions' trunk more than the
+# top's registers: in the eighth routing it put the partitions' registers at 753.9 ps at SS, and the
+# flat reading of the routed die then had them at 694 ps on average and the top's at 751 ps. The
+# chain is measured again with its stages in place and rebuilt until the two means are within half a
+# stage. It keeps at least one stage, which joins the port to the register trunk.
+set register_trunk [new_net clk_register_trunk]
+$register_trunk setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm getInst] ne $part_root && [$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $register_trunk
+  }
+}
+set register_chain {}
+proc build_register_chain {stages} {
+  global register_chain clk_net register_trunk register_chain_cell port_x port_y
+  set block [ord::get_db_block]
+  foreach buffer $register_chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne $register_trunk} {
+      odb::dbNet_destroy $output
     }
   }
+  set register_chain {}
   set net $clk_net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [new_inst $register_chain_cell clk_register_delay_$stage $port_x $port_y]
     [$buffer findITerm A] connect $net
-    set net [expr {$stage == $stages - 1 ? $register_trunk : [new_net clk_register_delay_${stage}_y]}]
+    if {$stage == $stages - 1} {
+      set net $register_trunk
+    } else {
+      set net [new_net clk_register_delay_${stage}_y]
+      $net setSigType CLOCK
+    }
     [$buffer findITerm Y] connect $net
+    lappend register_chain $buffer
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+set stages [expr {max(1, int(round(($part_mean - $top_mean) / $register_chain_delay)))}]
+for {set round 1} {1} {incr round} {
+  build_register_chain $stages
+  set top_mean [mean_arrival $top_pins]
+  set part_mean [expr {[mean_arrival $part_pins] + $part_insertion}]
+  set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]
+  puts [format "cts: %d delay stages, top registers at %.1f ps, partition registers at %.1f ps" $stages \
+    $top_mean $part_mean]
+  if {!$change || $round == 4 || $stages + $change < 1} {
+    break
+  }
+  incr stages $change
+}
 puts [format "cts: %d delay stages, top registers now at %.1f ps" $stages [mean_arrival $top_pins]]
 
 # Gated branches and leaves that the tree builder left early are delayed toward the mean. Without
