@@ -5,8 +5,14 @@ set stage $::env(STAGE)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
-# Load the database at the slow corner
+# Load the database at the slow corner. From the tree stage on, clock wires are estimated on M5 as the
+# flow's tree stages estimate them (global routing puts clock nets on M5 to M7); the platform's clock
+# wire figure, about three times M5's resistance, read a top's 4_cts tree 140 ps slower per long net at
+# FF than the flow did.
 open_stage $stage slow
+if {![string match {[23]_*} $stage]} {
+  set_wire_rc -clock -layer M5
+}
 
 # Write the netlist that the parasitics below name
 write_verilog $out_dir/$block.v
