@@ -260,7 +260,14 @@ proc slew_repair {guard rounds} {
 # setup above its guard. Sign-off read the partition's worst hold 4.4 ps below the flow's extraction,
 # so hold aims 10 ps high. The guards are not the tree stage's margins, which at the top (25 and
 # 40 ps) left the hold cells on the partitions' outputs untouched.
-set eco_setup_margin 5
+# A block's own settings for this stage (flow/BLOCK/eco.tcl, where there is one) may raise the setup
+# margin.
+if {[file exists flow/$block/eco.tcl]} {
+  source flow/$block/eco.tcl
+}
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
 set eco_hold_margin 10
 set eco_setup_guard 10
 set eco_hold_guard 10

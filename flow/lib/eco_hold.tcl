@@ -8,6 +8,7 @@
 # same pass.
 
 source flow/lib/common.tcl
+source flow/lib/model.tcl
 source flow/$block/route.tcl
 open_stage 5_3_eco {slow fast}
 source flow/lib/eco_lib.tcl
@@ -109,12 +110,24 @@ puts "eco_hold: $inserted delay cells ahead of [llength $records] endpoints, $sk
 # so that no stage is added to its paths. In the eighth routing of the top, one BUFx6f drove 44 loads
 # in the window former over 5.6 kOhm of routed wire, and 18 of them saw up to 338.6 ps against the
 # 320 ps limit, where placement had estimated the net within the limit.
+# A hardened block's data input is held to its view's edge budget (flow/lib/model.tcl) less the same
+# margin: in the ninth routing the table's write data reached u_part3 at 178.7 ps against 150.
 set slew_target [expr {[info exists eco_slew_target] ? $eco_slew_target : 300.0}]
+set block_slew_target [expr {$model_input_slew - (320.0 - $slew_target)}]
+set slew_buffer [expr {[info exists eco_slew_buffer] ? $eco_slew_buffer : "BUFx4_ASAP7_75t_R"}]
 # Each slow net by id, with the slowest edge at its loads
 set slow_nets {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $slew_target} {
+  if {$slew eq ""} {
+    continue
+  }
+  set target $slew_target
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL" && [[[$db_pin getInst] getMaster] getType] eq "BLOCK"} {
+    set target $block_slew_target
+  }
+  if {$slew <= $target} {
     continue
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -140,8 +153,36 @@ dict for {id entry} $slow_nets {
       lappend loads [list $iterm $x $y]
     }
   }
+  # A register cannot be copied without changing the design, so a register that drives a slow net gets
+  # a buffer beside it that takes over the whole net. In the ninth routing two of the collector's input
+  # registers (SDFHx1) drove 75 um nets to the next scan cell in u_bist and a repeater, at up to 339.3 ps.
+  if {$driver ne "" && ![llength [$net getBTerms]] && [[[$driver getInst] getMaster] isSequential] &&
+      [[[$driver getInst] getMaster] getType] eq "CORE"} {
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] found x y
+    set buffer_master [[ord::get_db] findMaster $slew_buffer]
+    if {$buffer_master eq "NULL"} {
+      error "eco_hold: no master $slew_buffer"
+    }
+    set buffer [odb::dbInst_create $block_db $buffer_master eco_slew_$copies]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driver_net [odb::dbNet_create $block_db eco_slew_net_$copies]
+    $driver_net setSigType SIGNAL
+    $driver disconnect
+    $driver connect $driver_net
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    lappend new_insts $buffer
+    dict set new_ids [$buffer getId] 1
+    lappend changed_nets $net
+    puts [format "eco_hold: %s at %.1f ps, driven by register %s (%s), now through %s" [$net getName] $worst \
+      [$inst getName] [[$inst getMaster] getName] $slew_buffer]
+    incr copies
+    continue
+  }
   if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] ||
-      [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      [[[$driver getInst] getMaster] getType] ne "CORE"} {
     puts [format "eco_hold: %s at %.1f ps has no driver that can be copied" [$net getName] $worst]
     continue
   }
@@ -175,7 +216,7 @@ dict for {id entry} $slow_nets {
     [llength $moved] [llength $loads] [$inst getName] [[$inst getMaster] getName]]
   incr copies
 }
-puts "eco_hold: [dict size $slow_nets] nets over $slew_target ps at their loads, $copies drivers copied"
+puts "eco_hold: [dict size $slow_nets] nets over $slew_target ps at their loads ($block_slew_target ps at block inputs), $copies drivers copied or buffered"
 eco_summary "after the delay cells, flow constraints"
 
 # Only the new cells move: fillers out, every other cell locked, legalize, fillers back in

@@ -1,0 +1,7 @@
+# Top-level settings of the repair stage after routing (flow/lib/eco.tcl)
+
+# Setup margin (ps). The port budgets count from the clock arrival at the register nearest the mean, and
+# the flat reading of the die takes a register 12.9 ps later than the hierarchical one in the ninth
+# routing: m_axis_tready into u_collect/m_axis_tdata[60]_reg met setup by 6.3 ps in the hierarchical
+# reading and missed it by 6.6 ps in the flat one. The partition keeps the stage's 5 ps.
+set eco_setup_margin 20
