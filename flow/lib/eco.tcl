@@ -119,9 +119,10 @@ proc guarded_swap {cell variant other guard} {
   return 1
 }
 
-# Give each failing hold endpoint's register the threshold voltage with the most hold slack, keeping
-# its setup slack above the guard
-proc endpoint_repair {records margin guard} {
+# Give each failing endpoint's register the threshold voltage with the most slack of the check (hold
+# for min, setup for max), keeping the other check's slack above the guard
+proc endpoint_repair {records margin guard {check min}} {
+  set other [expr {$check eq "min" ? "max" : "min"}]
   set swaps 0
   foreach record $records {
     lassign $record slack pin
@@ -134,7 +135,7 @@ proc endpoint_repair {records margin guard} {
       continue
     }
     set best $master
-    set best_slack [get_property $pin slack_min]
+    set best_slack [get_property $pin slack_$check]
     foreach step {1 -1 2 -2} {
       set variant [vt_variant $master [expr {$step > 0 ? 1 : -1}]]
       if {abs($step) == 2 && $variant ne ""} {
@@ -144,8 +145,8 @@ proc endpoint_repair {records margin guard} {
         continue
       }
       replace_cell $cell [variant_cell $cell $variant]
-      set slack [get_property $pin slack_min]
-      if {$slack > $best_slack && [worst_cell_slack $cell max] >= $guard} {
+      set slack [get_property $pin slack_$check]
+      if {$slack > $best_slack && [worst_cell_slack $cell $other] >= $guard} {
         set best $variant
         set best_slack $slack
       }
@@ -197,8 +198,8 @@ proc vt_repair {check margin guard rounds} {
         }
       }
     }
-    if {$check eq "min"} {
-      incr round_swaps [endpoint_repair $records $margin $guard]
+    if {$check eq "min" || $::eco_setup_endpoints} {
+      incr round_swaps [endpoint_repair $records $margin $guard $check]
     }
     incr swaps $round_swaps
     eco_summary "$check round $round, $round_swaps swaps"
@@ -267,6 +268,10 @@ if {[file exists flow/$block/eco.tcl]} {
 }
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 5
+}
+# Whether a register that ends a path under the setup margin may take another threshold voltage too
+if {![info exists eco_setup_endpoints]} {
+  set eco_setup_endpoints 0
 }
 set eco_hold_margin 10
 set eco_setup_guard 10

@@ -5,3 +5,7 @@
 # routing: m_axis_tready into u_collect/m_axis_tdata[60]_reg met setup by 6.3 ps in the hierarchical
 # reading and missed it by 6.6 ps in the flat one. The partition keeps the stage's 5 ps.
 set eco_setup_margin 20
+# The swaps of the path's cells left that path at +8.3 ps in the hierarchical reading, every cell on it
+# SLVT but its capture register (SDFHx1, LVT), whose setup arc at SS is about 4 ps shorter in SLVT. So a
+# register that ends a path under the margin may take a faster threshold voltage too, guarded for hold.
+set eco_setup_endpoints 1
