@@ -19,8 +19,16 @@ eco_summary "before repair"
 
 # The same cell at the next faster (step 1) or slower (step -1) threshold voltage, or nothing
 set eco_vts {R L SL}
+# The scan flops are kept from the resizer (SDF* in the platform's dont_use list). A block may let this
+# stage swap their threshold voltage, which keeps the cell's function and footprint.
+if {[file exists flow/$block/eco.tcl]} {
+  source flow/$block/eco.tcl
+}
+if {![info exists eco_register_vts]} {
+  set eco_register_vts 0
+}
 proc vt_variant {master step} {
-  global eco_vts dont_use_cells
+  global eco_vts dont_use_cells eco_register_vts
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
     return ""
   }
@@ -30,7 +38,8 @@ proc vt_variant {master step} {
   }
   set name ${base}_ASAP7_75t_[lindex $eco_vts $index]
   foreach pattern $dont_use_cells {
-    if {[string match $pattern $name] && ![string match HB* $name]} {
+    if {[string match $pattern $name] && ![string match HB* $name] &&
+        !($eco_register_vts && [string match SDF* $name])} {
       return ""
     }
   }
@@ -261,11 +270,7 @@ proc slew_repair {guard rounds} {
 # setup above its guard. Sign-off read the partition's worst hold 4.4 ps below the flow's extraction,
 # so hold aims 10 ps high. The guards are not the tree stage's margins, which at the top (25 and
 # 40 ps) left the hold cells on the partitions' outputs untouched.
-# A block's own settings for this stage (flow/BLOCK/eco.tcl, where there is one) may raise the setup
-# margin.
-if {[file exists flow/$block/eco.tcl]} {
-  source flow/$block/eco.tcl
-}
+# The block's own settings (flow/BLOCK/eco.tcl, read above) may raise the setup margin.
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 5
 }

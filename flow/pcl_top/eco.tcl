@@ -9,3 +9,6 @@ set eco_setup_margin 20
 # SLVT but its capture register (SDFHx1, LVT), whose setup arc at SS is about 4 ps shorter in SLVT. So a
 # register that ends a path under the margin may take a faster threshold voltage too, guarded for hold.
 set eco_setup_endpoints 1
+# The scan flops are kept from the resizer by the platform's dont_use list; this stage may swap their
+# threshold voltage.
+set eco_register_vts 1
