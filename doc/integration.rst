@@ -177,33 +177,34 @@ chip's registers that talk to the block to that arrival, or take the difference 
      - Insertion delay, FF
    * - ``clk``
      - ``func``, ``bist``
-     - 707.2 ps
-     - 512.6 ps
-     - 397.6 ps
+     - 706.2 ps
+     - 512.9 ps
+     - 398.3 ps
    * - ``clk``
      - ``shift``, ``capture``
-     - 707.2 ps
-     - 512.6 ps
-     - 397.6 ps
+     - 706.2 ps
+     - 512.9 ps
+     - 398.3 ps
    * - ``pclk``
      - all
-     - 153.3 ps
-     - 106.7 ps
-     - 80.8 ps
+     - 152.8 ps
+     - 106.4 ps
+     - 80.6 ps
    * - ``tck``
      - all
-     - 163.9 ps
-     - 117.5 ps
-     - 91.4 ps
+     - 167.5 ps
+     - 121.0 ps
+     - 94.2 ps
 
 The figures are the mean arrival of each clock that the constraints count from, on the final layout of the
-eighth routing (database of commit 40fd5ea; ``make clock-ports-pcl_top``, `runs/pcl_top_route_8.rst
-<../runs/pcl_top_route_8.rst>`_). The registers on port paths lie at most 31.5 ps from that mean for ``clk``
-at SS, 20.3 ps at TT and 14.5 ps at FF in operation and BIST, and at most 38.9, 35.8 and 33.3 ps in shift and
-capture; 5.0 ps for ``pclk`` and 17.9 ps for ``tck``. The partitions' registers see the clock through their
+ninth routing (database of commit 3653785; ``make clock-ports-pcl_top``, `runs/pcl_top_route_9.rst
+<../runs/pcl_top_route_9.rst>`_). The registers on port paths lie at most 29.0 ps from that mean for ``clk``
+at SS, 24.9 ps at TT and 21.6 ps at FF in operation and BIST, and at most 51.1, 45.3 and 40.8 ps in shift and
+capture; 5.1 ps for ``pclk`` and 17.6 ps for ``tck``. The partitions' registers see the clock through their
 own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after their clock pins
-(`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). Timed flat, the die's registers have an earlier
-mean than these figures, because the south partitions are clocked ahead of the rest (section Known limits).
+(`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top's tree clocks the four partition pins
+within 14 ps of each other at the tree stage. Timed flat, the reference register that the budgets count from
+stands 15.9 ps later at SS than in the hierarchical reading (section Known limits).
 
 
 Port budgets
@@ -389,10 +390,41 @@ is made (Hippocampus-PCL hand-off views, section Timing views).
 
 The check also reads the level with the derates of its constraints and reports how far the model's slack exceeds
 that reading, since the model carries no derate. ``make check-model-bad`` shortens the SS setup arc of
-``s_axis_tvalid`` in a copy of the top's model by 60 ps on both edges and requires the check to fail on that port.
-Note that the models are optimistic for hold on the block's outputs, by up to 72.3 ps at SS on the final layout
-of the eighth routing, so you must time hold at the block's outputs with the block's netlist and SPEF rather than
-with its model.
+``s_axis_tvalid`` in a copy of the top's model by 60 ps on both edges and requires the check to fail on that port,
+and runs the check on the good top model with an early allowance of 0.99, which must fail on the outputs' hold.
+
+The models' clock-to-output arcs come from the level's max analysis: ``write_timing_model`` writes no min arcs and
+ignores derates. The level's min analysis, with the fast side's pin capacitances and edges, reaches each output
+earlier, so a model read as it is is optimistic for hold on paths from the block's outputs. Apply the early
+allowance to the model's cell delays in min analysis, on top of your own early derate; for example, with a 0.95
+early derate::
+
+   set_timing_derate -early [expr {0.95 * 0.76}] -cell_delay [get_lib_cells */pcl_top]
+
+The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on the ninth routing of the top
+(``runs/pcl_top_route_9.rst``) and the sixth of the partition measured the least ratio of the level's earliest
+output arrival to the model's arc as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Allowance
+     - SS
+     - TT
+     - FF
+   * - ``pcl_part``
+     - 0.86
+     - 0.867 (``tbl_rdata[113]``)
+     - 0.867 (``tbl_rdata[114]``)
+     - 0.862 (``tbl_rdata[114]``)
+   * - ``pcl_top``
+     - 0.76
+     - 0.794 (``prdata[4]``)
+     - 0.780 (``prdata[4]``)
+     - 0.764 (``prdata[4]``)
+
+The top's outputs with the least ratio are the APB read data, launched on ``pclk``.
 
 The SRAM models of the kit have a typical timing view only, so timing that rests on them, the Liberty model included,
 is an estimate.
@@ -404,21 +436,15 @@ Known limits of this release
 The design is not released. The limits below are those listed as open, with the run that measured each.
 
 - The partition's whole sign-off passes, and so does its release run
-  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the eighth routing is routed clean
-  and its whole sign-off run and its release run pass (`runs/pcl_top_route_8.rst
-  <../runs/pcl_top_route_8.rst>`_).
-- Flat timing of the whole die (``make flat-sta``) meets setup in every mode at SS and FF (worst +6.7 ps at SS
-  in operation and BIST), and misses hold on paths from the top's input ports to the top's registers: by up to
-  23.2 ps at SS in shift and capture (12 paths from ``scan_in``) and by 11.0 ps at FF in every mode and at SS in
-  operation and BIST (6 to 14 paths, most from ``s_axis_tdata`` into ``u_raster/beat_data``). The port budgets
-  count from the mean clock arrival at the block's registers. In the flat reading that mean is dominated by
-  the partitions' registers, and the south partitions' registers arrive about 80 ps ahead of the north ones'
-  at SS (``u_part1`` 661.3 ps and ``u_part3`` 646.1 ps against ``u_part0`` 727.2 ps and ``u_part2`` 743.5 ps,
-  late arrival), and all four ahead of the top's registers (751.2 ps). The flat reading's reference therefore
-  stands 53 ps earlier than the hierarchical reading's (609.6 against 662.6 ps at SS, early arrival), which
-  passes these paths. The misses are at most 23.2 ps, so holding ``s_axis_tdata`` and ``scan_in`` for 25 ps
-  after the mean clock arrival, instead of the budget's 0, would cover them; no run has timed the block with
-  that budget.
+  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the ninth routing is routed clean,
+  and its whole sign-off run fails two checks (`runs/pcl_top_route_9.rst <../runs/pcl_top_route_9.rst>`_):
+  slew at SS on 5 partition input pins of the table's write data (worst 209.6 ps against the partition view's
+  150 ps), and ``record`` on one changed figure.
+- Flat timing of the whole die (``make flat-sta``) meets hold in every mode at SS and FF (+16.9 ps at SS, +5.5 ps
+  at FF), and meets setup in every mode but by -0.2 ps at SS in operation and BIST on one path, ``m_axis_tready``
+  into the collector's output register, which the hierarchical reading meets by 15.3 ps. The port budgets count
+  from the clock arrival at the register nearest the mean of the block's registers; the flat reading takes a
+  partition register at 766.5 ps (late arrival at SS), the hierarchical reading a register at 750.6 ps.
 - The block is about twice its planned size: 51,627 placed cells a partition against 24,000
   (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_), and about 240,000 over the die against 113,000.
 - Throughput meets 6.5 windows a cycle by 1.8% (6.615 at the least of nine workload cases in ``+test=workload``,

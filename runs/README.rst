@@ -419,5 +419,15 @@ the last column.
      - 0 router violations after 28 rounds; sign-off drc passes
      - 4,538
      - `pcl_top_route_8.rst <pcl_top_route_8.rst>`_
+   * - pcl_top
+     - ninth routing, trunk balanced by delay stages, partition views derated early, post-route slew and
+       setup margins: final, sign-off
+     - +15.4
+     - 0
+     - +10.1
+     - 0 after 7 extra iterations
+     - 0 router violations after 28 rounds; sign-off drc passes; sign-off slew fails on 5 pins
+     - 4,490
+     - `pcl_top_route_9.rst <pcl_top_route_9.rst>`_
 
 n/m: not measured in that run.

@@ -7,20 +7,16 @@ the table with a non-zero sensitivity code leaves as one 128-bit record, and unk
 built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), placed four times, and a top level
 (`pcl_top`) with the window former, the shared overflow table, the collector, APB, a TAP and memory BIST.
 
-![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_8.png)
+![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_9.png)
 
-Both levels' whole sign-off runs pass on the final databases of this build, each with nothing pending;
-the design is not released, and flat timing of the die misses hold on a few input-port paths of the top
-(below). The RTL changed once since the freeze: each partition's recent-key cache now takes only the
-results of chain walks, which lifts the sustained-workload run's least case from 6.377 to 6.615 windows a
-cycle. The partition was rebuilt from that RTL at the 54% outline and routed clean; its whole sign-off run
-and its release run end SIGNOFF PASS ([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). The top was
-rebuilt on that partition in its eighth routing, with the leaf buffers of its clock tree moved to their
-loads, repeaters on wires over 100 um and the partition's timing view timed against a 150 ps input edge
-([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)); it routed clean and its whole sign-off run ends
-SIGNOFF PASS, as does its release run (`signoff run --release`). Flat timing of the die meets setup in every mode at SS and FF, and misses hold by up to
-23.2 ps at SS in shift and capture and by 11.0 ps in every mode at FF, on 6 to 14 paths from the top's
-input ports (`scan_in`, `s_axis_tdata`) to the top's registers. The open items are below.
+The partition's whole sign-off run and its release run end SIGNOFF PASS on its final database
+([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). The top's current build, its ninth routing
+([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)), ends SIGNOFF FAIL: sign-off's slew check finds 5 partition
+input pins over the view's 150 ps budget at SS (the table's write data, worst 209.6 ps); every other check passes. Flat timing of that die meets hold in every mode at SS and FF, the
+open item of the eighth routing, and misses setup by 0.2 ps on one path from `m_axis_tready` at SS. The design is not
+released. The RTL changed once since the freeze: each partition's recent-key cache now takes only the results of
+chain walks, which lifts the sustained-workload run's least case from 6.377 to 6.615 windows a cycle. The open items
+are below.
 
 ## Targets and results
 
@@ -30,34 +26,36 @@ input ports (`scan_in`, `s_axis_tdata`) to the top's registers. The open items a
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, bench at commit bbeb0a5 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, bench at commit bbeb0a5 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes every item: setup +8.2 ps at SS in func and bist, hold +20.8 ps at FF | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | setup met in every mode (worst +6.7 ps at SS in func and bist); hold missed: -23.2 ps at SS in shift and capture (12 paths from `scan_in`), -11.0 ps at FF in every mode and at SS in func and bist (6 to 14 paths from `s_axis_tdata` and `scan_in`) | `make flat-sta`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Detailed routing, top | no violation | 0 after 28 rounds (103.6 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes every item: setup +15.4 ps at SS in func and bist, hold +10.1 ps at FF | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | hold met in every mode (+16.9 ps at SS, +5.5 ps at FF); setup met at FF and in shift and capture, missed by 0.2 ps at SS in func and bist on one path (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`) | `make flat-sta`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Detailed routing, top | no violation | 0 after 28 rounds (104.7 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
 | Detailed routing, partition | no violation | 0 after 6 rounds (54 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Global routing, top | no overflow | 0, 7 extra iterations | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Global routing, top | no overflow | 0, 7 extra iterations | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
 | Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 707.6 ps at SS, 512.9 ps at TT, 397.8 ps at FF in every mode (sign-off's figures); skew 163.2 ps over all of them, port registers within 38.5 ps of the mean; worst clock edge 41.9 ps; sign-off `clocks` passes | sign-off figures, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches, final databases | `make check-chains-pcl_part check-chains-pcl_top`, commit 9de4fc1 and [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
+| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 706.5 ps at SS, 513.2 ps at TT, 398.4 ps at FF in every mode (sign-off's figures); skew 159.4 ps over all of them, port registers within 29.3 ps of the mean in func and bist and 50.8 ps in shift and capture; worst clock edge 39.3 ps; sign-off `clocks` passes | sign-off figures, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Die area, top | goal at most 120,800 um2 | 119,710 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches, final databases | `make check-chains-pcl_part check-chains-pcl_top`, commit 9de4fc1 and [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
 | Instances a partition | 24,000 planned | 46,830 synthesized | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Instances at the top | 17,000 planned | 35,738 placed standard cells (27,739 synthesized) | `make check-vt`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| SLVT share | at most 28% | 2.99% at the top, 0.66% in the partition, 1.01% over the die, final databases | `make check-vt`, commit 9de4fc1 and [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1; [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation) | top `clk` 31.5 ps at SS, 20.3 ps at TT, 14.5 ps at FF in func and bist, 38.9, 35.8 and 33.3 ps in shift and capture; 5.0 ps for `pclk`, 17.9 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | `make clock-ports-pcl_top`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea; partition [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Idle standard-cell power | at most 15% of full load | 4.67% at TT, 9.86% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains (64 runs) and the partition's 8 pass on the final netlists | `make scan-shift`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea; partition commit 9de4fc1 |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst), database of commit 40fd5ea |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of the database of commit 40fd5ea |
+| Instances at the top | 17,000 planned | 35,306 standard cells on the final database (27,739 synthesized) | `make check-vt`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| SLVT share | at most 28% | 4.33% at the top, 0.66% in the partition, 1.20% over the die, final databases | `make check-vt`, commit 9de4fc1 and [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1; [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 29.0 ps at SS, 24.9 ps at TT, 21.6 ps at FF in func and bist, 51.1, 45.3 and 40.8 ps in shift and capture; 5.1 ps for `pclk`, 17.6 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | `make clock-ports-pcl_top`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785; partition [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
+| Idle standard-cell power | at most 15% of full load | 4.55% at TT, 9.84% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785; partition commit 9de4fc1 |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of the database of commit 3653785 |
 
 The bench, coverage and mutant figures come from each level's whole sign-off run: the bench and coverage
 pass at both levels, the partition's mutants reach 100% (90% in control logic), and the top's survivors
 are three, each argued equivalent at the ports ([runs/mutants_3.rst](runs/mutants_3.rst)). Top figures are
-those of the eighth routing, whose database was built with the flow of commit 40fd5ea (the top rebuilt
-from synthesis at commit 63d00e4, its post-route stage run again at 40fd5ea). Timing and electrical figures are sign-off's, on extracted parasitics,
+those of the ninth routing, whose database was built with the flow of commit 3653785 (the top rebuilt
+from global placement at commit 20a294b, its stages after routing run again at 3653785). The eighth routing,
+whose whole sign-off run passed and whose flat timing missed hold, is recorded in
+[runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst). Timing and electrical figures are sign-off's, on extracted parasitics,
 unless a row names the flow; every path through an SRAM rests on the kit's typical-only model.
 
 ## Running it
@@ -109,26 +107,28 @@ Changes since the freeze:
 
 ## Open items
 
-- Flat hold at the top's input ports: -23.2 ps at SS in shift and capture on 12 paths from `scan_in`
-  (worst `scan_in[14]` to `u_collect/buf_data_q[3][19]_reg/SI`), and -11.0 ps at FF in every mode and at SS
-  in func and bist on paths from `s_axis_tdata` to `u_raster/beat_data` (worst bit 41). The hierarchical
-  reading passes the same paths (+42.1 ps at SS on `s_axis_tdata[41]`), because the port budgets count from
-  the mean clock arrival at the block's registers, and that reference is 662.6 ps at SS through the
-  partitions' timing views but 609.6 ps over the flat die's registers, most of which are the partitions'.
-  The top's tree stage balances the top's registers to the partitions' registers from the view's clock
-  tree arcs and the partition pins' arrival at that step (753.9 ps), while the partition pins end at 283.2 ps
-  (`u_part1`) and 354.0 ps (`u_part0`) in the hierarchical reading of the final database, so the top's registers stand later than the partitions'. Balancing
-  the top to the partitions' registers as routed, which also shortens the top's nine delay stages, is the
-  next change; it reruns the top from its tree stage
-  ([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)).
-- Insertion delay at the top was not shortened: nine delay stages at the port, as in the seventh routing.
-- The top's flow did not repeat exactly under load in the seventh routing (a rerun's global routing
-  differed); whether the eighth routing repeats was not tried.
-- Release 1.0 is not made: flat hold is open and `make signoff` from a clean clone has not been run. The
-  release runs of sign-off pass at both levels (the top's on this build, the partition's in
-  [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). `make handoff` built the 21 views of both levels from
-  these databases, and `make check-model` passes for both levels' Liberty models at SS, TT and FF, with
-  the models' setup arcs timed at a 150 ps input edge ([runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst)).
+- Top sign-off: `electrical` fails slew at SS on 5 partition input pins, the table's write data from `u_core`
+  (`tbl_wdata[39]` at 209.6 ps at `u_part3` and 199.2 ps at `u_part1`, `[40]` at 169.7 and 156.7 ps, `[58]` at
+  155.2 ps, against the view's 150 ps budget). Each bit is one INVx3 driving all four partitions. The hold stage
+  after routing did not list these nets (its limit for block inputs is 130 ps), and after it had routed its own 37
+  nets again from 1,358 violations the final database read them over the budget; in the first final database of
+  the same routing `tbl_wdata[34]` and `[39]` were over instead. The fix is at placement: a driver for each pair
+  of partitions on the table's write data, judged against the budget with margin, which needs a rebuild of the top
+  from placement ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)).
+- Flat setup at SS in func and bist misses by 0.2 ps on `m_axis_tready` into `u_collect/m_axis_tdata[51]_reg`,
+  which the hierarchical reading meets by 15.3 ps. The flat reading takes the port budgets' reference register
+  at 766.5 ps (a partition register), the hierarchical one at 750.6 ps, so the two readings count the port
+  budgets from references 15.9 ps apart; every cell on the path is SLVT already. Flat hold is met in every mode.
+- Insertion delay at the top was not shortened: nine delay stages at the port, and the trunk's branches to the
+  south partitions now carry four delay stages each so that all four partition pins are clocked within 14 ps
+  of each other at the tree stage.
+- Whether the top's flow repeats exactly under load was not tried. The ninth routing's detailed routing ran
+  while two flat timing sessions ran beside it.
+- Release 1.0 is not made: the top's sign-off fails as above, and `make signoff` from a clean clone has not been
+  run; it rebuilds both levels. `make handoff` built the 21 views of both levels
+  from these databases, and `make check-model` passes for both levels' Liberty models at SS, TT and FF, with each
+  model held to its early allowance on output hold (0.86 for the partition, which the top's constraints apply to
+  its views, and 0.76 for the top) ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)).
 - Throughput is 6.615 windows a cycle at the least of nine workload cases, 1.8% over 6.5
   ([runs/bench_3.rst](runs/bench_3.rst)). Eight cache entries measured 6.825 for about 400 um2 a
   partition, the next step if more margin is needed.
@@ -150,8 +150,11 @@ Changes since the freeze:
   `rtl/pcl_part_rob.sv:129` and `rtl/pcl_part_table.sv:40` changed only when a result is known, and the
   latency bounds of the `repeats` case in `+test=latency` now catch them.
 - The hold repair after routing judges func, shift, capture and bist at FF and TT in sessions of one mode and
-  corner, in the hierarchical reading. On the eighth routing of the top it found no endpoint under its 10 ps
-  margin, and its slew step copied one driver. Its DRT-1231 retry has not yet been seen to run.
+  corner, in the hierarchical reading. On the ninth routing of the top it put 21 delay cells ahead of 22
+  endpoints under its 10 ps margin (one left at 9.8 ps), copied 5 drivers of nets over 300 ps, and, because its
+  test for block inputs also takes the SRAM macros, copied 3 drivers of nets into SRAM inputs over 130 ps. It
+  judges slew once, before it routes its nets again, so it does not see nets that its routing moves. Its
+  DRT-1231 retry has not yet been seen to run.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
