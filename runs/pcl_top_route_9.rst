@@ -164,7 +164,9 @@ database reads the table's write data over the budget. In the first final databa
 and ``[39]`` (157.1 ps) were over. The edge of these nets follows the routes that the router leaves them, and no
 stage after placement judges them again after its own routing. The fix belongs at placement: a driver for each pair
 of partitions on each bit of the table's write data, judged against the budget with a margin, which reruns the top
-from placement. It was not made in this run.
+from placement. It was not made in this run. The miss was then listed in ``signoff/pending``, and
+``signoff run signoff/pcl_top.toml --only electrical --out build/signoff/pcl_top.electrical`` on the same
+database read ``OPEN  electrical   21 of 25 items passed``; the whole run was not repeated with the row.
 
 Figures of the run (``report.json``):
 

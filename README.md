@@ -12,7 +12,9 @@ built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), plac
 The partition's whole sign-off run and its release run end SIGNOFF PASS on its final database
 ([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). The top's current build, its ninth routing
 ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)), ends SIGNOFF FAIL: sign-off's slew check finds 5 partition
-input pins over the view's 150 ps budget at SS (the table's write data, worst 209.6 ps); every other check passes. Flat timing of that die meets hold in every mode at SS and FF, the
+input pins over the view's 150 ps budget at SS (the table's write data, worst 209.6 ps); every other check passes.
+That miss is now listed in `signoff/pending`, under which `signoff run --only electrical` on the same database
+reads OPEN; the whole run was not repeated with the row in place. Flat timing of that die meets hold in every mode at SS and FF, the
 open item of the eighth routing, and misses setup by 0.2 ps on one path from `m_axis_tready` at SS. The design is not
 released. The RTL changed once since the freeze: each partition's recent-key cache now takes only the results of
 chain walks, which lifts the sustained-workload run's least case from 6.377 to 6.615 windows a cycle. The open items
@@ -114,7 +116,8 @@ Changes since the freeze:
   nets again from 1,358 violations the final database read them over the budget; in the first final database of
   the same routing `tbl_wdata[34]` and `[39]` were over instead. The fix is at placement: a driver for each pair
   of partitions on the table's write data, judged against the budget with margin, which needs a rebuild of the top
-  from placement ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)).
+  from placement ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)). The miss stands as a row in
+  `signoff/pending`.
 - Flat setup at SS in func and bist misses by 0.2 ps on `m_axis_tready` into `u_collect/m_axis_tdata[51]_reg`,
   which the hierarchical reading meets by 15.3 ps. The flat reading takes the port budgets' reference register
   at 766.5 ps (a partition register), the hierarchical one at 750.6 ps, so the two readings count the port
@@ -155,6 +158,13 @@ Changes since the freeze:
   test for block inputs also takes the SRAM macros, copied 3 drivers of nets into SRAM inputs over 130 ps. It
   judges slew once, before it routes its nets again, so it does not see nets that its routing moves. Its
   DRT-1231 retry has not yet been seen to run.
+- Flow readability left for the next rebuild of both levels: the hold stage's new register buffer creates its
+  cell and net by hand where `new_inst` and `new_net` in `flow/lib/stitch.tcl` do the same, and its driver
+  copy twins the leaf split in `flow/pcl_top/cts.tcl` and the centroid of `split_net` in
+  `flow/lib/common.tcl`; its block-input slew limit is derived from a literal 320 ps that repeats sign-off's
+  data slew limit; and `flow/lib/eco.tcl` sets the defaults of the block settings in two places (the register
+  swap beside the threshold list, the setup margin and endpoint swap beside the other margins). Mending them
+  changes inputs of signed-off stages, so it waits for a rebuild.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
