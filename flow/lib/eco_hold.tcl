@@ -111,7 +111,8 @@ puts "eco_hold: $inserted delay cells ahead of [llength $records] endpoints, $sk
 # in the window former over 5.6 kOhm of routed wire, and 18 of them saw up to 338.6 ps against the
 # 320 ps limit, where placement had estimated the net within the limit.
 # A hardened block's data input is held to its view's edge budget (flow/lib/model.tcl) less the same
-# margin: in the ninth routing the table's write data reached u_part3 at 178.7 ps against 150.
+# margin: in the ninth routing the table's write data reached u_part3 at 178.7 ps against 150. SRAM
+# macros are blocks too, but their views carry no such budget, and they keep the common target.
 set slew_target [expr {[info exists eco_slew_target] ? $eco_slew_target : 300.0}]
 set block_slew_target [expr {$model_input_slew - (320.0 - $slew_target)}]
 set slew_buffer [expr {[info exists eco_slew_buffer] ? $eco_slew_buffer : "BUFx4_ASAP7_75t_R"}]
@@ -124,7 +125,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   }
   set target $slew_target
   set db_pin [sta::sta_to_db_pin $pin]
-  if {$db_pin ne "NULL" && [[[$db_pin getInst] getMaster] getType] eq "BLOCK"} {
+  if {$db_pin ne "NULL" && [[[$db_pin getInst] getMaster] getName] in $hardened} {
     set target $block_slew_target
   }
   if {$slew <= $target} {
@@ -186,7 +187,26 @@ dict for {id entry} $slow_nets {
     puts [format "eco_hold: %s at %.1f ps has no driver that can be copied" [$net getName] $worst]
     continue
   }
+  # The copy's inputs join its driver's input nets at the copy's place, so those nets grow. In the ninth
+  # routing a copy placed 85 um away lengthened a net of the table's write data, whose partition pins
+  # then saw 209.6 ps against their 150 ps budget. A driver whose input nets reach a hardened block is
+  # not copied.
   set inst [$driver getInst]
+  set feeds_block 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] in $hardened} {
+          set feeds_block 1
+        }
+      }
+    }
+  }
+  if {$feeds_block} {
+    puts [format "eco_hold: %s at %.1f ps not copied: the inputs of %s also reach a hardened block" \
+      [$net getName] $worst [$inst getName]]
+    continue
+  }
   lassign [split_groups $loads [expr {([llength $loads] + 1) / 2}]] kept moved
   set sum_x 0
   set sum_y 0
