@@ -177,34 +177,34 @@ chip's registers that talk to the block to that arrival, or take the difference 
      - Insertion delay, FF
    * - ``clk``
      - ``func``, ``bist``
-     - 706.2 ps
-     - 512.9 ps
-     - 398.3 ps
+     - 715.2 ps
+     - 520.4 ps
+     - 404.8 ps
    * - ``clk``
      - ``shift``, ``capture``
-     - 706.2 ps
-     - 512.9 ps
-     - 398.3 ps
+     - 715.2 ps
+     - 520.4 ps
+     - 404.8 ps
    * - ``pclk``
      - all
-     - 152.8 ps
-     - 106.4 ps
-     - 80.6 ps
+     - 151.5 ps
+     - 105.6 ps
+     - 79.9 ps
    * - ``tck``
      - all
-     - 167.5 ps
-     - 121.0 ps
-     - 94.2 ps
+     - 162.5 ps
+     - 116.0 ps
+     - 89.9 ps
 
 The figures are the mean arrival of each clock that the constraints count from, on the final layout of the
-ninth routing (database of commit 3653785; ``make clock-ports-pcl_top``, `runs/pcl_top_route_9.rst
-<../runs/pcl_top_route_9.rst>`_). The registers on port paths lie at most 29.0 ps from that mean for ``clk``
-at SS, 24.9 ps at TT and 21.6 ps at FF in operation and BIST, and at most 51.1, 45.3 and 40.8 ps in shift and
-capture; 5.1 ps for ``pclk`` and 17.6 ps for ``tck``. The partitions' registers see the clock through their
-own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after their clock pins
+tenth routing (database of commit 6853fe2; the ``clock_mean`` column of ``make clock-ports-pcl_top``,
+`runs/pcl_top_route_10.rst <../runs/pcl_top_route_10.rst>`_). The registers on port paths lie at most 27.2 ps
+from that mean for ``clk`` at SS, 19.3 ps at TT and 20.0 ps at FF in operation and BIST, and at most 45.4, 40.0
+and 36.1 ps in shift and capture; 5.4 ps for ``pclk`` and 15.8 ps for ``tck``. The partitions' registers see the
+clock through their own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after their clock pins
 (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top's tree clocks the four partition pins
 within 14 ps of each other at the tree stage. Timed flat, the reference register that the budgets count from
-stands 15.9 ps later at SS than in the hierarchical reading (section Known limits).
+stands 7.3 ps later at SS than in the hierarchical reading (section Known limits).
 
 
 Port budgets
@@ -401,8 +401,8 @@ early derate::
 
    set_timing_derate -early [expr {0.95 * 0.76}] -cell_delay [get_lib_cells */pcl_top]
 
-The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on the ninth routing of the top
-(``runs/pcl_top_route_9.rst``) and the sixth of the partition measured the least ratio of the level's earliest
+The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on the tenth routing of the top
+(``runs/pcl_top_route_10.rst``) and the sixth of the partition measured the least ratio of the level's earliest
 output arrival to the model's arc as follows.
 
 .. list-table::
@@ -420,9 +420,9 @@ output arrival to the model's arc as follows.
      - 0.862 (``tbl_rdata[114]``)
    * - ``pcl_top``
      - 0.76
-     - 0.794 (``prdata[4]``)
-     - 0.780 (``prdata[4]``)
-     - 0.764 (``prdata[4]``)
+     - 0.798 (``prdata[7]``)
+     - 0.783 (``prdata[7]``)
+     - 0.767 (``prdata[7]``)
 
 The top's outputs with the least ratio are the APB read data, launched on ``pclk``.
 
@@ -436,15 +436,14 @@ Known limits of this release
 The design is not released. The limits below are those listed as open, with the run that measured each.
 
 - The partition's whole sign-off passes, and so does its release run
-  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the ninth routing is routed clean,
-  and its whole sign-off run fails two checks (`runs/pcl_top_route_9.rst <../runs/pcl_top_route_9.rst>`_):
-  slew at SS on 5 partition input pins of the table's write data (worst 209.6 ps against the partition view's
-  150 ps), and ``record`` on one changed figure.
-- Flat timing of the whole die (``make flat-sta``) meets hold in every mode at SS and FF (+16.9 ps at SS, +5.5 ps
-  at FF), and meets setup in every mode but by -0.2 ps at SS in operation and BIST on one path, ``m_axis_tready``
-  into the collector's output register, which the hierarchical reading meets by 15.3 ps. The port budgets count
-  from the clock arrival at the register nearest the mean of the block's registers; the flat reading takes a
-  partition register at 766.5 ps (late arrival at SS), the hierarchical reading a register at 750.6 ps.
+  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the tenth routing is routed clean,
+  and its whole sign-off run and its release run pass (`runs/pcl_top_route_10.rst
+  <../runs/pcl_top_route_10.rst>`_). The release waits for ``make signoff`` run to its end from a clean clone.
+- Flat timing of the whole die (``make flat-sta``) meets setup and hold in every mode at SS and FF, with +3.5 ps
+  of setup at SS in operation and BIST on ``m_axis_tready`` into the collector's output register, which the
+  hierarchical reading meets by 10.7 ps. The port budgets count from the clock arrival at the register nearest
+  the mean of the block's registers; the flat reading takes a partition register at 767.4 ps (late arrival at
+  SS), the hierarchical reading a top register at 760.1 ps.
 - The block is about twice its planned size: 51,627 placed cells a partition against 24,000
   (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_), and about 240,000 over the die against 113,000.
 - Throughput meets 6.5 windows a cycle by 1.8% (6.615 at the least of nine workload cases in ``+test=workload``,

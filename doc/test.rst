@@ -214,7 +214,7 @@ Chains
      - 39: one at each of the 32 partition entries and 7 where a top segment passes from ``pclk`` to ``clk``
 
 The chain lengths were walked in the final databases by ``make check-chains-pcl_top`` and
-``make check-floorplan-final`` (`runs/pcl_top_route_9.rst <../runs/pcl_top_route_9.rst>`_). Every scan flip-flop
+``make check-floorplan-final`` (`runs/pcl_top_route_10.rst <../runs/pcl_top_route_10.rst>`_). Every scan flip-flop
 passes its scan data from ``SI`` to ``QN``, so each one inverts it. The chain definitions give the inversion and
 clock of every cell.
 

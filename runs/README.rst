@@ -429,5 +429,23 @@ the last column.
      - 0 router violations after 28 rounds; sign-off drc passes; sign-off slew fails on 5 pins
      - 4,490
      - `pcl_top_route_9.rst <pcl_top_route_9.rst>`_
+   * - pcl_top
+     - tenth routing, a driver beside each partition input on a shared or long net: final, sign-off
+     - +10.7
+     - 0
+     - +6.7
+     - 0 after 7 extra iterations
+     - 0 router violations after 33 rounds; sign-off drc passes
+     - 4,675
+     - `pcl_top_route_10.rst <pcl_top_route_10.rst>`_
+   * - pcl_part
+     - clean clone from an empty build folder, under load: final, sign-off
+     - +5.5
+     - 0
+     - +6.2
+     - n/m
+     - 0 router violations; sign-off drc passes; database equal to the sixth routing's
+     - 7,148
+     - `clean_1.rst <clean_1.rst>`_
 
 n/m: not measured in that run.

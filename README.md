@@ -7,18 +7,17 @@ the table with a non-zero sensitivity code leaves as one 128-bit record, and unk
 built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), placed four times, and a top level
 (`pcl_top`) with the window former, the shared overflow table, the collector, APB, a TAP and memory BIST.
 
-![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_9.png)
+![Routed top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/pcl_top_route_10.png)
 
 The partition's whole sign-off run and its release run end SIGNOFF PASS on its final database
-([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)). The top's current build, its ninth routing
-([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)), ends SIGNOFF FAIL: sign-off's slew check finds 5 partition
-input pins over the view's 150 ps budget at SS (the table's write data, worst 209.6 ps); every other check passes.
-That miss is now listed in `signoff/pending`, under which `signoff run --only electrical` on the same database
-reads OPEN; the whole run was not repeated with the row in place. Flat timing of that die meets hold in every mode at SS and FF, the
-open item of the eighth routing, and misses setup by 0.2 ps on one path from `m_axis_tready` at SS. The design is not
-released. The RTL changed once since the freeze: each partition's recent-key cache now takes only the results of
-chain walks, which lifts the sustained-workload run's least case from 6.377 to 6.615 windows a cycle. The open items
-are below.
+([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)), and a clone with an empty build folder rebuilt the same
+database, netlist and views and signed it off again ([runs/clean_1.rst](runs/clean_1.rst)). The top's tenth routing
+([runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)) gives each partition input a driver beside its pin, which
+closed the ninth routing's slew miss at the partition pins; its whole sign-off run ends SIGNOFF PASS. Flat timing of the die meets setup and hold
+in every mode at SS and FF (setup +3.5 ps, hold +5.4 ps), and the top's release run on the same database ends
+SIGNOFF PASS. Release 1.0 waits only for `make signoff` run to its end from a clean clone. The RTL changed once since the freeze: each
+partition's recent-key cache now takes only the results of chain walks, which lifts the sustained-workload run's
+least case from 6.377 to 6.615 windows a cycle. The open items are below.
 
 ## Targets and results
 
@@ -28,36 +27,35 @@ are below.
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, bench at commit bbeb0a5 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, bench at commit bbeb0a5 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes every item: setup +15.4 ps at SS in func and bist, hold +10.1 ps at FF | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | hold met in every mode (+16.9 ps at SS, +5.5 ps at FF); setup met at FF and in shift and capture, missed by 0.2 ps at SS in func and bist on one path (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`) | `make flat-sta`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Detailed routing, top | no violation | 0 after 28 rounds (104.7 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +10.7 ps at SS in func and bist, hold +6.7 ps at FF | [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | met in every mode: setup +3.5 ps at SS in func and bist (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`), hold +16.8 ps at SS and +5.4 ps at FF | `make flat-sta`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Detailed routing, top | no violation | 0 after 33 rounds (108.4 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
 | Detailed routing, partition | no violation | 0 after 6 rounds (54 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Global routing, top | no overflow | 0, 7 extra iterations | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Global routing, top | no overflow | 0, 7 extra iterations | [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
 | Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
 | Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 706.5 ps at SS, 513.2 ps at TT, 398.4 ps at FF in every mode (sign-off's figures); skew 159.4 ps over all of them, port registers within 29.3 ps of the mean in func and bist and 50.8 ps in shift and capture; worst clock edge 39.3 ps; sign-off `clocks` passes | sign-off figures, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Die area, top | goal at most 120,800 um2 | 119,710 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches, final databases | `make check-chains-pcl_part check-chains-pcl_top`, commit 9de4fc1 and [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
+| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 715.5 ps at SS, 520.6 ps at TT, 405.0 ps at FF in every mode (sign-off's figures); skew 166.9 ps over all of them, port registers within 27.2 ps of the mean in func and bist and 45.4 ps in shift and capture; worst clock edge 38.4 ps; sign-off `clocks` passes | sign-off figures and `make clock-ports-pcl_top`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches, final databases | `make check-chains-pcl_part check-chains-pcl_top`, commit 9de4fc1 and [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
 | Instances a partition | 24,000 planned | 46,830 synthesized | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Instances at the top | 17,000 planned | 35,306 standard cells on the final database (27,739 synthesized) | `make check-vt`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| SLVT share | at most 28% | 4.33% at the top, 0.66% in the partition, 1.20% over the die, final databases | `make check-vt`, commit 9de4fc1 and [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1; [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 29.0 ps at SS, 24.9 ps at TT, 21.6 ps at FF in func and bist, 51.1, 45.3 and 40.8 ps in shift and capture; 5.1 ps for `pclk`, 17.6 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | `make clock-ports-pcl_top`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785; partition [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
-| Idle standard-cell power | at most 15% of full load | 4.55% at TT, 9.84% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785; partition commit 9de4fc1 |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst), database of commit 3653785 |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of the database of commit 3653785 |
+| Instances at the top | 17,000 planned | 36,893 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| SLVT share | at most 28% | 4.43% at the top, 0.66% in the partition, 1.23% over the die, final databases | `make check-vt`, commit 9de4fc1 and [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1; [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 27.2 ps at SS, 19.3 ps at TT, 20.0 ps at FF in func and bist, 45.4, 40.0 and 36.1 ps in shift and capture; 5.4 ps for `pclk`, 15.8 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | `make clock-ports-pcl_top`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2; partition [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), commit 9de4fc1 |
+| Idle standard-cell power | at most 15% of full load | 4.55% at TT, 9.88% at SS, final netlists | `make idle-power`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2; partition commit 9de4fc1 |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs | `make bist-netlist`, [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst), database of commit 6853fe2 |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck xcheck-netlist`, RTL at bbeb0a5; netlists of the database of commit 6853fe2 |
 
 The bench, coverage and mutant figures come from each level's whole sign-off run: the bench and coverage
 pass at both levels, the partition's mutants reach 100% (90% in control logic), and the top's survivors
 are three, each argued equivalent at the ports ([runs/mutants_3.rst](runs/mutants_3.rst)). Top figures are
-those of the ninth routing, whose database was built with the flow of commit 3653785 (the top rebuilt
-from global placement at commit 20a294b, its stages after routing run again at 3653785). The eighth routing,
-whose whole sign-off run passed and whose flat timing missed hold, is recorded in
-[runs/pcl_top_route_8.rst](runs/pcl_top_route_8.rst). Timing and electrical figures are sign-off's, on extracted parasitics,
+those of the tenth routing, whose database was built with the flow of commit 6853fe2 (the top rebuilt from
+detailed placement). The ninth routing, whose sign-off failed slew at 5 partition pins and whose flat setup
+missed by 0.2 ps, is recorded in [runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst). Timing and electrical figures are sign-off's, on extracted parasitics,
 unless a row names the flow; every path through an SRAM rests on the kit's typical-only model.
 
 ## Running it
@@ -109,29 +107,25 @@ Changes since the freeze:
 
 ## Open items
 
-- Top sign-off: `electrical` fails slew at SS on 5 partition input pins, the table's write data from `u_core`
-  (`tbl_wdata[39]` at 209.6 ps at `u_part3` and 199.2 ps at `u_part1`, `[40]` at 169.7 and 156.7 ps, `[58]` at
-  155.2 ps, against the view's 150 ps budget). Each bit is one INVx3 driving all four partitions. The hold stage
-  after routing did not list these nets (its limit for block inputs is 130 ps), and after it had routed its own 37
-  nets again from 1,358 violations the final database read them over the budget; in the first final database of
-  the same routing `tbl_wdata[34]` and `[39]` were over instead. The fix is at placement: a driver for each pair
-  of partitions on the table's write data, judged against the budget with margin, which needs a rebuild of the top
-  from placement ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)). The miss stands as a row in
-  `signoff/pending`.
-- Flat setup at SS in func and bist misses by 0.2 ps on `m_axis_tready` into `u_collect/m_axis_tdata[51]_reg`,
-  which the hierarchical reading meets by 15.3 ps. The flat reading takes the port budgets' reference register
-  at 766.5 ps (a partition register), the hierarchical one at 750.6 ps, so the two readings count the port
-  budgets from references 15.9 ps apart; every cell on the path is SLVT already. Flat hold is met in every mode.
+- Flat setup at SS in func and bist is met by 3.5 ps on `m_axis_tready` into `u_collect/m_axis_tdata`, which the
+  hierarchical reading of sign-off meets by 10.7 ps. The two readings count the port budgets from registers
+  7.3 ps apart (767.4 ps flat, a partition register; 760.1 ps hierarchical, a top register), because the tree stage
+  balances the top's registers against the midpoint of the partition view's earliest and latest clock path
+  (340.4 ps at SS), where the partitions' registers arrive later on average. On the ninth routing's flat reading
+  the partitions' registers arrived at 754.3 to 780.3 ps (late, SS) and the top's at 750.1 ps; the tree stage had
+  estimated both at about 740 ps. Every cell on the path is SLVT, so the margin left is that of the placement.
 - Insertion delay at the top was not shortened: nine delay stages at the port, and the trunk's branches to the
   south partitions now carry four delay stages each so that all four partition pins are clocked within 14 ps
   of each other at the tree stage.
-- Whether the top's flow repeats exactly under load was not tried. The ninth routing's detailed routing ran
-  while two flat timing sessions ran beside it.
-- Release 1.0 is not made: the top's sign-off fails as above, and `make signoff` from a clean clone has not been
-  run; it rebuilds both levels. `make handoff` built the 21 views of both levels
-  from these databases, and `make check-model` passes for both levels' Liberty models at SS, TT and FF, with each
-  model held to its early allowance on output hold (0.86 for the partition, which the top's constraints apply to
-  its views, and 0.76 for the top) ([runs/pcl_top_route_9.rst](runs/pcl_top_route_9.rst)).
+- The partition's flow repeats exactly from an empty build folder under load ([runs/clean_1.rst](runs/clean_1.rst)).
+  The top's has not yet been repeated: its clean-clone build at commit 6853fe2 had not finished when these records
+  were written.
+- Release 1.0 is not made: `make signoff` from a clean clone has not been run to its end for the top. Both
+  levels' release runs (`signoff run --release`) end SIGNOFF PASS on the current databases
+  ([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)),
+  `make handoff` built the 21 views of both levels from them, and `make check-model` passes for both levels'
+  Liberty models at SS, TT and FF with each model held to its early allowance on output hold (0.86 for the
+  partition, 0.76 for the top).
 - Throughput is 6.615 windows a cycle at the least of nine workload cases, 1.8% over 6.5
   ([runs/bench_3.rst](runs/bench_3.rst)). Eight cache entries measured 6.825 for about 400 um2 a
   partition, the next step if more margin is needed.
@@ -153,18 +147,18 @@ Changes since the freeze:
   `rtl/pcl_part_rob.sv:129` and `rtl/pcl_part_table.sv:40` changed only when a result is known, and the
   latency bounds of the `repeats` case in `+test=latency` now catch them.
 - The hold repair after routing judges func, shift, capture and bist at FF and TT in sessions of one mode and
-  corner, in the hierarchical reading. On the ninth routing of the top it put 21 delay cells ahead of 22
-  endpoints under its 10 ps margin (one left at 9.8 ps), copied 5 drivers of nets over 300 ps, and, because its
-  test for block inputs also takes the SRAM macros, copied 3 drivers of nets into SRAM inputs over 130 ps. It
-  judges slew once, before it routes its nets again, so it does not see nets that its routing moves. Its
-  DRT-1231 retry has not yet been seen to run.
-- Flow readability left for the next rebuild of both levels: the hold stage's new register buffer creates its
+  corner, in the hierarchical reading. On the tenth routing of the top it put 38 delay cells ahead of 42
+  endpoints under its 10 ps margin and left 4 at 6.8 to 9.4 ps, where a delay cell gained nothing. It judges slew
+  once, before it routes its nets again, so it does not see nets that its routing moves; since the tenth routing
+  it copies no driver whose inputs reach a partition, and holds only the partitions' inputs, not the SRAMs', to
+  the view's budget. Its DRT-1231 retry has not yet been seen to run.
+- Flow readability left for the next rebuild of both levels: the hold stage's register buffer creates its
   cell and net by hand where `new_inst` and `new_net` in `flow/lib/stitch.tcl` do the same, and its driver
   copy twins the leaf split in `flow/pcl_top/cts.tcl` and the centroid of `split_net` in
-  `flow/lib/common.tcl`; its block-input slew limit is derived from a literal 320 ps that repeats sign-off's
-  data slew limit; and `flow/lib/eco.tcl` sets the defaults of the block settings in two places (the register
-  swap beside the threshold list, the setup margin and endpoint swap beside the other margins). Mending them
-  changes inputs of signed-off stages, so it waits for a rebuild.
+  `flow/lib/common.tcl`; its block-input slew limit is derived from a literal 320 ps that repeats the kit's
+  default maximum transition; and `flow/lib/eco.tcl` sets the defaults of the block settings in two places (the
+  register swap beside the threshold list, the setup margin and endpoint swap beside the other margins). Mending
+  them changes inputs of signed-off stages, so it waits for a rebuild.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
