@@ -1,5 +1,5 @@
-Clean clone: the partition from an empty build folder, under load
-==================================================================
+Clean clone from an empty build folder, under load
+==================================================
 
 A clone of the repository at commit 0e25ee0, with ``build/`` on a new empty folder, ran
 ``nice -n 19 make signoff-pcl_part`` at the Makefile's 12 threads (``NUM_CORES``) and 4 sign-off jobs, while the
@@ -89,4 +89,19 @@ Same result as the working build
        so the bytes are the records' time stamps
 
 The partition's flow therefore repeats exactly at a fixed thread count, under load and from an empty folder.
-The top's flow has not yet been repeated from an empty folder; its clone build started at commit 6853fe2.
+
+The top in the same clone
+-------------------------
+
+The clone, pulled to commit 6853fe2, then ran ``nice -n 19 make top-final`` from 17:42:52 UTC, beside the working
+build's stages after routing, sign-off runs, flat timing and own checks. Its stages up to detailed placement wrote
+the same files as the working build of the tenth routing (``pcl_top_route_10.rst``): ``synth.v``,
+``2_floorplan.odb``, ``3_1_global.odb``, ``3_place.odb`` and ``scan_chains.tsv`` have equal checksums. Its tree
+stage did not: the two logs agree line for line, every figure of the tree, the repairs and the legalization
+included, up to the stage's last ``optimize_mirroring``, which ended at 448,654.9 um of HPWL in the clone and
+448,655.1 um in the working build. From there the two databases differ; the clone's global routing stage, which took
+38.6 minutes where the working build's took 5.3, wrote a different ``5_1_grt.odb``. The same
+command at placement gave equal results in both builds, so the difference is not explained by the inputs; what
+in ``optimize_mirroring`` depends on the run was not found. So the top's flow is not shown to repeat exactly: its
+tree stage did not, once, at 12 threads under load. The clone's detailed routing was still running when these
+records were written, and the top was not signed off from it.

@@ -15,7 +15,8 @@ database, netlist and views and signed it off again ([runs/clean_1.rst](runs/cle
 ([runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)) gives each partition input a driver beside its pin, which
 closed the ninth routing's slew miss at the partition pins; its whole sign-off run ends SIGNOFF PASS. Flat timing of the die meets setup and hold
 in every mode at SS and FF (setup +3.5 ps, hold +5.4 ps), and the top's release run on the same database ends
-SIGNOFF PASS. Release 1.0 waits only for `make signoff` run to its end from a clean clone. The RTL changed once since the freeze: each
+SIGNOFF PASS. Release 1.0 waits for `make signoff` run to its end from a clean clone, which, since the top's tree stage
+did not repeat exactly once, will sign off a top database of its own. The RTL changed once since the freeze: each
 partition's recent-key cache now takes only the results of chain walks, which lifts the sustained-workload run's
 least case from 6.377 to 6.615 windows a cycle. The open items are below.
 
@@ -118,8 +119,10 @@ Changes since the freeze:
   south partitions now carry four delay stages each so that all four partition pins are clocked within 14 ps
   of each other at the tree stage.
 - The partition's flow repeats exactly from an empty build folder under load ([runs/clean_1.rst](runs/clean_1.rst)).
-  The top's has not yet been repeated: its clean-clone build at commit 6853fe2 had not finished when these records
-  were written.
+  The top's does not, as far as it was tried: in a clean clone at commit 6853fe2 its stages up to detailed
+  placement wrote the same files as the working build, but the tree stage's last `optimize_mirroring` ended
+  0.2 um of HPWL apart, and every later database differs. The cause was not found, and the clone's top build was
+  not finished or signed off.
 - Release 1.0 is not made: `make signoff` from a clean clone has not been run to its end for the top. Both
   levels' release runs (`signoff run --release`) end SIGNOFF PASS on the current databases
   ([runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst), [runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)),
