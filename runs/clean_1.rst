@@ -63,8 +63,8 @@ Verdict
 
    SIGNOFF PASS pcl_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``lock`` is not applicable in a clone that has no specification folder beside it ("there is no ../shared/lock,
-so nothing was compared"); in the working checkout it passes. ``record`` passed all 21 figures against
+``lock`` is not applicable in a clone that has no copy of the specification's locked limits beside it, so
+sign-off compared nothing there; in the working checkout it passes. ``record`` passed all 21 figures against
 ``runs/signoff.csv``: setup +5.5 ps and hold +6.2 ps, 53.97% utilization, 24,400 um2, 8.03 mW, mutants 100%.
 
 Same result as the working build
