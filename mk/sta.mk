@@ -13,7 +13,7 @@ CLOCK_SESSIONS := $(foreach mode,$(STA_MODES),$(foreach corner,slow typical fast
 STA_OUT ?= build/sta$(if $(filter-out 6_final,$(STA_STAGE)),/$(STA_STAGE))
 STA_CLOCK_TREE_BUILT := $(if $(filter synth 1_% 2_% 3_%,$(STA_STAGE)),0,1)
 
-.PHONY: flat-sta flat-sta-bad clock-ports-pcl_part clock-ports-pcl_top clock-ports-bad sta-liberty
+.PHONY: flat-sta flat-sta-bad flat-summary-bad clock-ports-pcl_part clock-ports-pcl_top clock-ports-bad sta-liberty
 
 # Sign-off's output folder of each block, and its names of the corners
 STA_SIGNOFF_pcl_part ?= build/signoff/pcl_part
@@ -89,8 +89,24 @@ flat-session-%: sta-liberty sta-placed-pcl_part sta-placed-pcl_top
 	@grep '^flat: ' $(STA_OUT)/flat_$*.log | tail -1
 
 flat-sta: $(addprefix flat-session-,$(STA_SESSIONS))
-	OUT_DIR=$(STA_OUT) MODES="$(STA_MODES)" CORNERS="$(STA_CORNERS)" $(TCLSH) scripts/flat_summary.tcl
-	@cat $(STA_OUT)/flat_summary.txt
+	@OUT_DIR=$(STA_OUT) MODES="$(STA_MODES)" CORNERS="$(STA_CORNERS)" $(TCLSH) scripts/flat_summary.tcl; \
+	  status=$$?; cat $(STA_OUT)/flat_summary.txt; exit $$status
+
+# The flat verdict must pass on a session with no failing endpoint and fail on one with a setup miss
+# (session tables written here, in the format of scripts/flat_sta.tcl)
+flat_table = printf '%s\n' 'setup  all  $(1)  $(2)  $(3)  100' 'hold   all  5.0  0.0  0  100' \
+    'unconstrained endpoints      0' 'unclocked register pins      0' \
+    'unannotated drivers          top 0' > $(4)
+flat-summary-bad:
+	@mkdir -p $(STA_BAD)/summary_good $(STA_BAD)/summary_miss
+	@$(call flat_table,3.5,0.0,0,$(STA_BAD)/summary_good/flat_func_slow.txt)
+	@$(call flat_table,-1.5,-4.3,4,$(STA_BAD)/summary_miss/flat_func_slow.txt)
+	OUT_DIR=$(STA_BAD)/summary_good MODES=func CORNERS=slow $(TCLSH) scripts/flat_summary.tcl
+	@if OUT_DIR=$(STA_BAD)/summary_miss MODES=func CORNERS=slow $(TCLSH) scripts/flat_summary.tcl \
+	  > $(STA_BAD)/summary_miss.log 2>&1; then cat $(STA_BAD)/summary_miss.log; \
+	  echo "sta: the flat verdict passed a setup miss"; exit 1; fi
+	grep 'FLAT TIMING FAIL' $(STA_BAD)/summary_miss.log
+	@echo "sta: the flat verdict failed on the setup miss, as it must"
 
 # Flat timing must fail on a missing parasitics file and on a netlist with an instance of no cell
 STA_BAD := build/sta/bad

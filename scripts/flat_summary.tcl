@@ -52,4 +52,24 @@ foreach row $rows {
 }
 close $channel
 puts "flat: wrote $out_dir/flat_summary.txt with [llength $rows] sessions"
-exit [expr {$failed ? 1 : 0}]
+
+# The verdict: every session read, and no setup or hold endpoint failing in any of them
+set missed {}
+foreach row $rows {
+  lassign $row mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing
+  if {$setup_failing > 0} {
+    lappend missed [format "%s %s setup %.1f ps on %d endpoints" $mode $corner $setup_wns $setup_failing]
+  }
+  if {$hold_failing > 0} {
+    lappend missed [format "%s %s hold %.1f ps on %d endpoints" $mode $corner $hold_wns $hold_failing]
+  }
+}
+foreach line $missed {
+  puts "flat: missed: $line"
+}
+if {$failed || [llength $missed]} {
+  puts "FLAT TIMING FAIL: $failed sessions unread, [llength $missed] checks missed"
+  exit 1
+}
+puts "FLAT TIMING PASS: [llength $rows] sessions, no failing endpoint"
+exit 0
