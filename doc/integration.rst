@@ -14,10 +14,10 @@ insertion delays, power and IR drop) change with each rebuild, and those given h
 Outline and pins
 ----------------
 
-The block is a rectangle of 414.67 x 296.19 um (1.4000:1), as measured on the final database by
-``make check-floorplan-final`` (`runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_). The partitions stand two
+The block is a rectangle of 409.37 x 292.41 um (1.4000:1), as measured on the final database by
+``make check-floorplan-final`` (`runs/release_1.rst <../runs/release_1.rst>`_). The partitions stand two
 by two either side of a vertical spine: ``u_part0`` north-west, ``u_part1`` south-west, ``u_part2`` north-east and
-``u_part3`` south-east, the east ones mirrored. The horizontal channels between them are 11.93 um wide.
+``u_part3`` south-east, the east ones mirrored. The horizontal channels between them are 11.90 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -25,26 +25,27 @@ by two either side of a vertical spine: ``u_part0`` north-west, ``u_part1`` sout
    * - Edge
      - Ports, in order along the edge
      - Layers, alternating from the first pin
-     - Span on the first placement's die (`runs/pcl_top_place_1.rst <../runs/pcl_top_place_1.rst>`_)
+     - Pin positions on the released die
    * - west, south to north, at the mouth of the west channel
      - 68: ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tdata[0]`` to ``[63]``
      - M4, M6
-     - y = 142.826 to 153.676 um
+     - y = 140.748 to 151.504 um
    * - east, south to north, at the mouth of the east channel
      - 130: ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[0]`` to ``[127]``
      - M4, M6
-     - y = 142.826 to 153.676 um
+     - y = 140.700 to 151.504 um
    * - south, west to east, under the spine
      - 156: ``scan_in[0]`` to ``[31]``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pclk``,
        ``presetn``, ``clk``, ``rst_n``, ``scan_en``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
        ``prdata``, ``pready``, ``pslverr``, ``scan_out[0]`` to ``[31]``, buses from bit 0
      - M5, M7
-     - x = 180.254 to 235.168 um
+     - x = 177.516 to 231.888 um
 
 The flow spreads the pins of each edge evenly, each on a track of its layer. The west and east pins fill the
 channel between points 0.5 um from the two partitions that border it, and the south pins fill the spine between
-points 2 um from the partitions on either side. The spans above belong to the first placement's die of
-415.42 x 296.73 um. The pin spans of the final die are not on record and must be taken from the next run's LEF.
+points 2 um from the partitions on either side. The positions above are the pins' placed origins in the DEF of the
+released database, whose floorplan stage wrote the same database as the tenth routing's
+(`runs/release_1.rst <../runs/release_1.rst>`_); each pin's shape is in ``pcl_top.lef`` of the hand-off views.
 
 
 Routing layers
@@ -79,13 +80,12 @@ feeds the block's M9 straps of its own net under its 20 x 20 um pad, and those c
 IR analysis. The bump grid is centred on the die, with as many columns and rows as fit at 50 um: 8 columns and 5
 rows on this die. Counting columns from the west and rows from the south, the bump at column c and row r is VDD when
 c + r is even. With 8 columns and 5 rows its centre is at x = (W - 350) / 2 + 50c and y = (H - 200) / 2 + 50r on a
-die W wide and H tall, which on the final die puts the first bump at (32.335, 48.095) um. The chip's bumps must
+die W wide and H tall, which on the released die puts the first bump at (29.687, 46.205) um. The chip's bumps must
 stand at these places, because the IR sign-off assumes them.
 
-The feed points that sign-off reads are in ``signoff/pcl_top.sources.toml``: 37 for VDD and 35 for VSS, on M9. They
-were written on the first placement's die, whose bumps lie 0.375 um further east and 0.27 um higher than on the
-final die. The flow writes the points of each rebuild into ``build/pcl_top/power_sources.toml``, and the committed
-file has not been refreshed from it.
+The feed points that sign-off reads are in ``signoff/pcl_top.sources.toml``: 37 for VDD and 38 for VSS, on M9 straps
+under the pads. The top's floorplan stage writes them for each build into ``build/pcl_top/power_sources.toml``, and
+the committed file equals the one that the released build wrote.
 
 The requirement allows 3% of static drop at 1.25 times the full-rate workload, which is 2.4% at the workload itself.
 That budget belongs to the block, from the bumps to its cells, and it is shared between its two levels. Drop above
@@ -102,10 +102,10 @@ the bumps is the chip's own and must be kept out of it.
      - the two levels below together
    * - top level (``signoff/pcl_top.limits.toml``)
      - 1.9%
-     - 1.13% (sign-off of `runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_)
+     - 1.04%, 7.27 mV on VDD and VSS (release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_)
    * - partition (``signoff/pcl_part.limits.toml``)
      - 0.5%
-     - 0.18%, 1.27 mV (`runs/pcl_part_route_4.rst <../runs/pcl_part_route_4.rst>`_)
+     - 0.16%, 1.13 mV (release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_)
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +115,20 @@ the bumps is the chip's own and must be kept out of it.
      - Source
    * - whole block at the workload, typical corner, sign-off's figure, which takes each partition at its own
        run's figure
-     - 47.29 mW
-     - ``runs/signoff.csv``, from the sign-off in `runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_
+     - 46.75 mW
+     - ``runs/signoff.csv``, from the release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_
    * - one partition at the workload, sign-off's figure
-     - 8.16 mW
-     - `runs/pcl_part_route_4.rst <../runs/pcl_part_route_4.rst>`_
+     - 8.03 mW
+     - release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_
    * - SRAM macros at the workload (18 x 1.4 mW and 7 x 0.5 mW)
      - 28.7 mW
      - the specification's macro figures
    * - standard cells with the stream stalled, share of full load
-     - 4.24% at TT, 9.35% at SS (limit 15%)
-     - ``make idle-power``, `runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_
+     - 4.54% at TT, 9.86% at SS (limit 15%)
+     - ``make idle-power``, `runs/release_1.rst <../runs/release_1.rst>`_
    * - standard cells with the stream stalled, in mW
-     - to be filled from the next run
-     - ``make idle-power``
+     - 2.12 mW at TT (of 46.59 mW at the workload), 3.89 mW at SS (of 39.44 mW)
+     - ``make idle-power``, `runs/release_1.rst <../runs/release_1.rst>`_
 
 
 Clocks
@@ -177,34 +177,34 @@ chip's registers that talk to the block to that arrival, or take the difference 
      - Insertion delay, FF
    * - ``clk``
      - ``func``, ``bist``
-     - 715.2 ps
-     - 520.4 ps
-     - 404.8 ps
+     - 697.7 ps
+     - 505.3 ps
+     - 391.8 ps
    * - ``clk``
      - ``shift``, ``capture``
-     - 715.2 ps
-     - 520.4 ps
-     - 404.8 ps
+     - 697.7 ps
+     - 505.3 ps
+     - 391.8 ps
    * - ``pclk``
      - all
-     - 151.5 ps
-     - 105.6 ps
-     - 79.9 ps
+     - 152.9 ps
+     - 106.4 ps
+     - 80.5 ps
    * - ``tck``
      - all
-     - 162.5 ps
-     - 116.0 ps
-     - 89.9 ps
+     - 163.6 ps
+     - 116.4 ps
+     - 90.0 ps
 
-The figures are the mean arrival of each clock that the constraints count from, on the final layout of the
-tenth routing (database of commit 6853fe2; the ``clock_mean`` column of ``make clock-ports-pcl_top``,
-`runs/pcl_top_route_10.rst <../runs/pcl_top_route_10.rst>`_). The registers on port paths lie at most 27.2 ps
-from that mean for ``clk`` at SS, 19.3 ps at TT and 20.0 ps at FF in operation and BIST, and at most 45.4, 40.0
-and 36.1 ps in shift and capture; 5.4 ps for ``pclk`` and 15.8 ps for ``tck``. The partitions' registers see the
-clock through their own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after their clock pins
-(`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top's tree clocks the four partition pins
-within 14 ps of each other at the tree stage. Timed flat, the reference register that the budgets count from
-stands 7.3 ps later at SS than in the hierarchical reading (section Known limits).
+The figures are the mean arrival of each clock that the constraints count from, on the released layout (the
+``clock_mean`` column of ``make clock-ports-pcl_top``, `runs/release_1.rst <../runs/release_1.rst>`_). The registers
+on port paths lie at most 31.9 ps from that mean for ``clk`` at SS, 21.0 ps at TT and 15.4 ps at FF in operation and
+BIST, and at most 50.7, 44.3 and 39.6 ps in shift and capture; 5.7 ps for ``pclk`` and 16.1 ps for ``tck``. The
+partitions' registers see the clock through their own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after
+their clock pins. The top's tree clocks the four partition pins within 14 ps of each other at the tree stage. Timed
+flat, the reference register that the budgets count from stands 18.6 ps later at SS than in the hierarchical
+reading, because the partitions' registers, which dominate the die's mean, arrive later than the top's (section
+Known limits).
 
 
 Port budgets
@@ -401,9 +401,9 @@ early derate::
 
    set_timing_derate -early [expr {0.95 * 0.76}] -cell_delay [get_lib_cells */pcl_top]
 
-The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on the tenth routing of the top
-(``runs/pcl_top_route_10.rst``) and the sixth of the partition measured the least ratio of the level's earliest
-output arrival to the model's arc as follows.
+The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on the released databases of
+both levels (``runs/release_1.rst``) measured the least ratio of the level's earliest output arrival to the model's
+arc as follows.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +420,9 @@ output arrival to the model's arc as follows.
      - 0.862 (``tbl_rdata[114]``)
    * - ``pcl_top``
      - 0.76
-     - 0.798 (``prdata[7]``)
-     - 0.783 (``prdata[7]``)
-     - 0.767 (``prdata[7]``)
+     - 0.800 (``prdata[7]``)
+     - 0.785 (``prdata[7]``)
+     - 0.769 (``prdata[7]``)
 
 The top's outputs with the least ratio are the APB read data, launched on ``pclk``.
 
@@ -433,19 +433,20 @@ is an estimate.
 Known limits of this release
 ----------------------------
 
-The design is not released. The limits below are those listed as open, with the run that measured each.
+This is release 1.0, the build of commit b8cbd30 from a clean clone, whose whole sign-off runs and release runs pass
+at both levels (`runs/release_1.rst <../runs/release_1.rst>`_). The limits below are those that stay open, with the
+run that measured each.
 
-- The partition's whole sign-off passes, and so does its release run
-  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_). The top of the tenth routing is routed clean,
-  and its whole sign-off run and its release run pass (`runs/pcl_top_route_10.rst
-  <../runs/pcl_top_route_10.rst>`_). The release waits for ``make signoff`` run to its end from a clean clone.
-- Flat timing of the whole die (``make flat-sta``) meets setup and hold in every mode at SS and FF, with +3.5 ps
-  of setup at SS in operation and BIST on ``m_axis_tready`` into the collector's output register, which the
-  hierarchical reading meets by 10.7 ps. The port budgets count from the clock arrival at the register nearest
-  the mean of the block's registers; the flat reading takes a partition register at 767.4 ps (late arrival at
-  SS), the hierarchical reading a top register at 760.1 ps.
+- Flat timing of the whole die (``make flat-sta``) misses setup at SS in operation and BIST by 1.5 ps on four paths
+  from ``m_axis_tready`` into the collector's output register, which the hierarchical sign-off meets by 17.1 ps;
+  every other mode and corner, and hold everywhere, is met. The port budgets count from the clock arrival at the
+  register nearest the mean of the block's registers: the flat reading takes a partition register at 760.9 ps (late
+  arrival at SS), the hierarchical reading a top register at 742.3 ps. The insertion delays above are the mean over
+  the top's registers, as sign-off reads them; the mean over every register of the die, partitions included, is
+  later. The tenth routing of the top met flat timing by 3.5 ps.
 - The block is about twice its planned size: 51,627 placed cells a partition against 24,000
-  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_), and about 240,000 over the die against 113,000.
+  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_, the same database as the release), and about 240,000
+  over the die against 113,000.
 - Throughput meets 6.5 windows a cycle by 1.8% (6.615 at the least of nine workload cases in ``+test=workload``,
   `runs/bench_3.rst <../runs/bench_3.rst>`_).
 - With ``presetn`` first asserted after ``rst_n`` has been released, ``s_axis_tready`` stays unknown in simulation

@@ -914,7 +914,7 @@ repair add 8% to 24% of cell area in ASAP7.
      - 6,653 um2 (scan netlist)
    * - cell area after tree and repair (x 1.24)
      - 3,100 um2
-     - about 8,250 um2 (not yet built)
+     - 7,148 um2 at sign-off of the released partition
    * - macro area, 4 x 16.72 x 84
      - 5,620 um2
      - 5,620 um2

@@ -116,9 +116,9 @@ Running BIST
      - specification
 
 ``make bist-netlist`` also runs BIST on the final netlists, once clean and once each with a stuck bit in a bank, a
-line buffer and an overflow macro, and passes (`runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_). The
-5,120 operations set the time, so it scales with the ``clk`` period. If you run ``clk`` slower, stretch step 3 in
-proportion.
+line buffer and an overflow macro, and passes on the released netlists
+(`runs/release_1.rst <../runs/release_1.rst>`_). The 5,120 operations set the time, so it scales with the ``clk``
+period. If you run ``clk`` slower, stretch step 3 in proportion.
 
 MBIST_STATUS and ``bist_mode``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,9 +213,9 @@ Chains
    * - lockup latches
      - 39: one at each of the 32 partition entries and 7 where a top segment passes from ``pclk`` to ``clk``
 
-The chain lengths were walked in the final databases by ``make check-chains-pcl_top`` and
-``make check-floorplan-final`` (`runs/pcl_top_route_10.rst <../runs/pcl_top_route_10.rst>`_). Every scan flip-flop
-passes its scan data from ``SI`` to ``QN``, so each one inverts it. The chain definitions give the inversion and
+The chain lengths were walked in the released databases by ``make check-chains-pcl_top`` and
+``make check-floorplan-final`` (`runs/release_1.rst <../runs/release_1.rst>`_). Every scan flip-flop passes its
+scan data from ``SI`` to ``QN``, so each one inverts it. The chain definitions give the inversion and
 clock of every cell.
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, or ``DLLx2_ASAP7_75t_R`` where repair sized it up) is clocked by the
@@ -231,7 +231,7 @@ Shift with ``scan_en`` high and ``clk`` and ``pclk`` both at 100 MHz. The two cl
 channels, and their rising edges at the block's pins must stay within 150 ps of each other. The shift constraints add
 these 150 ps to the setup and hold uncertainty of every path between the two clocks. The scan shift simulation
 (``make scan-shift``) shifts every chain with ``pclk`` 150 ps after and 150 ps before ``clk``, and it passes on the
-final netlists (`runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_).
+released netlists (`runs/release_1.rst <../runs/release_1.rst>`_).
 
 The tester may use 3 ns of the 10 ns cycle on each scan input and output. The budget counts from the mean arrival of
 the clock at the block's registers, which is the clock at the pin plus the insertion delay in Hippocampus-PCL
@@ -288,8 +288,8 @@ The layout flow writes the same order as ``build/pcl_top/pcl_top.scandef`` and a
 Known limits
 ~~~~~~~~~~~~
 
-At the last sign-off of the top (`runs/pcl_top_route_5.rst <../runs/pcl_top_route_5.rst>`_), hold misses by 16.4 ps
-at FF in shift and capture on 5 endpoints, from ``scan_in[20]`` and ``scan_in[14]`` into scan inputs of the window
-former, and by 7.5 ps at TT on 2 endpoints. Flat timing of the whole die reads -40.1 ps at FF from ``scan_in[20]``.
-By these readings, ``scan_in[20]`` and ``scan_in[14]`` must stay stable for at least 16.4 ps (40.1 ps in the flat
-reading) after the clock's mean arrival at FF, where the constraints assume 0.
+On the released top (`runs/release_1.rst <../runs/release_1.rst>`_), sign-off meets setup and hold in shift and
+capture at SS, TT and FF: the worst hold is +21.2 ps at SS, from ``scan_in[28]`` into ``u_bist/status[11]_reg``,
+and +10.3 ps at FF, and flat timing of the whole die meets hold in both modes by +16.8 ps at SS and +5.4 ps at FF.
+The scan inputs need no stability after the clock's mean arrival beyond the 0 that the constraints assume. The
+hold misses of earlier builds on ``scan_in[20]`` and ``scan_in[14]`` are closed.

@@ -447,5 +447,23 @@ the last column.
      - 0 router violations; sign-off drc passes; database equal to the sixth routing's
      - 7,148
      - `clean_1.rst <clean_1.rst>`_
+   * - pcl_part
+     - release 1.0, ``make signoff`` in a clean clone: final, sign-off, release run
+     - +5.5
+     - 0
+     - +6.2
+     - n/m
+     - 0 router violations; sign-off drc passes; database equal to the sixth routing's
+     - 7,148
+     - `release_1.rst <release_1.rst>`_
+   * - pcl_top
+     - release 1.0, ``make signoff`` in a clean clone: final, sign-off, release run
+     - +17.1
+     - 0
+     - +10.3
+     - 0 after 7 extra iterations
+     - 0 router violations after 22 rounds; sign-off drc passes
+     - 4,685
+     - `release_1.rst <release_1.rst>`_
 
 n/m: not measured in that run.
