@@ -253,10 +253,18 @@ tenth routing to this one, the hierarchical reference moved 17.8 ps earlier (760
 the top's registers in sign-off did (715.5 to 698.0 ps at SS), and the flat reference, which the partitions'
 registers set (15,102 timed endpoints in each copy against 8,669 at the top), moved 6.5 ps (767.4 to 760.9 ps).
 The partitions' own trees are the same database in both. The tree stage's figures were the same in both builds
-(top registers estimated at 738.4 ps at SS), so the difference arose in the stages after it; where it arose was
-not measured. The miss stays open in this release: closing it needs the tree stage to balance
-the top's registers against the partitions' routed mean arrival, or a scripted change of the collector's path
-after routing, and either means another build of the top.
+(top registers estimated at 738.4 ps at SS), so the difference arose in the stages after it. Along the capture
+clock path of the worst endpoint, read in both builds' flat reports, the register's clock arrives 20.5 ps earlier
+here (638.6 against 659.1 ps after the edge). Of that, 15.8 ps lie in one stage: the net ``clk_register_trunk``,
+which carries the clock 162 um from the end of the register delay chain at the south edge
+(``clk_register_delay_8``, at y = 1.9 um) to the root buffer of the top's register tree (``clkbuf_0_clk``, at
+y = 163.6 um), took 127.6 ps to that buffer's output in the tenth routing and 111.8 ps here; the next stage, fed
+by a faster edge, took 3.6 ps less, and every other stage is within 1.2 ps.
+The final SPEF gives the net, with its short branch to ``delaybuf_2_clk``, 35.1 fF and 3,467 ohm of segment
+resistance in the tenth routing and 30.7 fF and 2,935 ohm here: routed differently, the one long wire of the
+register trunk moved the top's registers by 16 to 19 ps. The miss stays open in this release. Closing it needs the tree stage to balance the top's registers
+against the partitions' routed mean arrival and that wire to be held to a routing that the balance can count on
+(repeaters along it, or a layer range of its own), and that means another build of the top.
 
 ``make flat-sta`` now fails when any session has a failing endpoint (``scripts/flat_summary.tcl``, added after
 this run and run again on its tables): on the release's tables it prints ``FLAT TIMING FAIL`` with the func and

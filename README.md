@@ -130,7 +130,9 @@ Changes since the freeze, up to the release:
   registers dominate the die's mean, and the hierarchical one from a top register (742.3 ps). The tree stage
   balances the top's registers against the midpoint of the partition view's earliest and latest clock path
   (340.4 ps at SS) rather than the partitions' routed mean arrival, and in this build the top's registers came out
-  17.5 ps earlier than in the tenth routing. Closing it needs another build of the top
+  17.5 ps earlier than in the tenth routing, 16 ps of it on the one 162 um wire from the register delay chain to
+  the register tree's root buffer, which routed with 30.7 fF here and 35.1 fF there. Closing it needs another
+  build of the top, with that wire held to a routing the balance can count on
   ([runs/release_1.rst](runs/release_1.rst)).
 - The top's clock tree stage does not repeat exactly. From the same inputs at 12 threads, five runs of it ended in
   three different databases, first told apart by the count of instances or the HPWL of its last
