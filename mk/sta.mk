@@ -102,11 +102,7 @@ flat-summary-bad:
 	@$(call flat_table,3.5,0.0,0,$(STA_BAD)/summary_good/flat_func_slow.txt)
 	@$(call flat_table,-1.5,-4.3,4,$(STA_BAD)/summary_miss/flat_func_slow.txt)
 	OUT_DIR=$(STA_BAD)/summary_good MODES=func CORNERS=slow $(TCLSH) scripts/flat_summary.tcl
-	@if OUT_DIR=$(STA_BAD)/summary_miss MODES=func CORNERS=slow $(TCLSH) scripts/flat_summary.tcl \
-	  > $(STA_BAD)/summary_miss.log 2>&1; then cat $(STA_BAD)/summary_miss.log; \
-	  echo "sta: the flat verdict passed a setup miss"; exit 1; fi
-	grep 'FLAT TIMING FAIL' $(STA_BAD)/summary_miss.log
-	@echo "sta: the flat verdict failed on the setup miss, as it must"
+	$(call expect_failure,OUT_DIR=$(STA_BAD)/summary_miss MODES=func CORNERS=slow $(TCLSH) scripts/flat_summary.tcl,flat_summary,FLAT TIMING FAIL)
 
 # Flat timing must fail on a missing parasitics file and on a netlist with an instance of no cell
 STA_BAD := build/sta/bad

@@ -40,23 +40,16 @@ foreach mode $::env(MODES) {
   }
 }
 
-# Write the table
+# Write the table, and gather for the verdict every setup or hold check with a failing endpoint
 set channel [open $out_dir/flat_summary.txt w]
 puts $channel "# Written by scripts/flat_summary.tcl from the flat_MODE_CORNER.txt tables"
 puts $channel [format "%-8s %-6s %10s %12s %7s %10s %12s %7s %13s %9s  %s" \
     mode corner setup_wns setup_tns failing hold_wns hold_tns failing unconstrained unclocked "unannotated drivers"]
+set missed {}
 foreach row $rows {
   lassign $row mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing unconstrained unclocked regions
   puts $channel [format "%-8s %-6s %10.1f %12.1f %7d %10.1f %12.1f %7d %13d %9d  %s" \
       $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing $unconstrained $unclocked $regions]
-}
-close $channel
-puts "flat: wrote $out_dir/flat_summary.txt with [llength $rows] sessions"
-
-# The verdict: every session read, and no setup or hold endpoint failing in any of them
-set missed {}
-foreach row $rows {
-  lassign $row mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing
   if {$setup_failing > 0} {
     lappend missed [format "%s %s setup %.1f ps on %d endpoints" $mode $corner $setup_wns $setup_failing]
   }
@@ -64,6 +57,10 @@ foreach row $rows {
     lappend missed [format "%s %s hold %.1f ps on %d endpoints" $mode $corner $hold_wns $hold_failing]
   }
 }
+close $channel
+puts "flat: wrote $out_dir/flat_summary.txt with [llength $rows] sessions"
+
+# The verdict: every session read, and no setup or hold endpoint failing in any of them
 foreach line $missed {
   puts "flat: missed: $line"
 }
