@@ -26,32 +26,32 @@ four paths from `m_axis_tready` into the collector's output register, which the 
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Sustained throughput, random Manhattan layout, table a third full | at least 6.5 windows a cycle | 6.615, the least of nine seeds (seed 1103; the others 6.731 to 7.477) | bench run `test=workload`, sign-off bench at both levels, [runs/bench_3.rst](runs/bench_3.rst); the release's sign-off bench runs read the same |
-| Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, release sign-off |
-| Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, release sign-off |
-| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst) |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +17.1 ps at SS in func and bist, hold +10.3 ps at FF in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst) |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | **missed**: setup -1.5 ps at SS in func and bist on 4 endpoints (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg` and three more); every other mode and corner met, hold +16.8 ps at SS and +5.4 ps at FF | `make flat-sta` on the release, [runs/release_1.rst](runs/release_1.rst); the tenth routing met it by 3.5 ps ([runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)) |
-| Detailed routing, top | no violation | 0 after 22 rounds (62.8 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst) |
-| Detailed routing, partition | no violation | 0 after 6 rounds (43.0 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst) |
-| Global routing, top | no overflow | 0, 7 extra iterations | [runs/release_1.rst](runs/release_1.rst) |
-| Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/release_1.rst](runs/release_1.rst) |
-| Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst) |
-| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst) |
-| Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/release_1.rst](runs/release_1.rst) (the partition database equals the sixth routing's, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)) |
-| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 698.0 ps at SS, 505.6 ps at TT, 392.0 ps at FF in every mode; skew 161.7 ps over all of them; port registers within 32.2 ps of the mean in func and bist and 50.4 ps in shift and capture; worst clock edge 38.2 ps; sign-off `clocks` passes | sign-off figures, [runs/release_1.rst](runs/release_1.rst) |
-| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst) |
-| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst) |
-| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, [runs/release_1.rst](runs/release_1.rst) |
-| Instances a partition | 24,000 planned | 46,826 synthesized | release sign-off, [runs/release_1.rst](runs/release_1.rst) |
-| Instances at the top | 17,000 planned | 36,987 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, [runs/release_1.rst](runs/release_1.rst) |
-| SLVT share | at most 28% | 4.25% at the top, 0.66% in the partition, 1.21% over the die | `make check-vt`, [runs/release_1.rst](runs/release_1.rst) |
-| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/release_1.rst](runs/release_1.rst) |
-| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 32.2 ps at SS, 21.2 ps at TT, 15.6 ps at FF in func and bist, 50.4, 44.1 and 39.4 ps in shift and capture; 5.7 ps for `pclk`, 16.1 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | sign-off figures, [runs/release_1.rst](runs/release_1.rst) |
-| Idle standard-cell power | at most 15% of full load | 4.54% at TT (2.12 mW of 46.59 mW), 9.86% at SS | `make idle-power`, [runs/release_1.rst](runs/release_1.rst) |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top scan-shift-pcl_part`, [runs/release_1.rst](runs/release_1.rst) |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs (clean, and a stuck bit in a bank, a line buffer and an overflow macro) | `make bist-netlist`, [runs/release_1.rst](runs/release_1.rst) |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck` (RTL at bbeb0a5), `make xcheck-netlist` on the release, [runs/release_1.rst](runs/release_1.rst) |
+| Sustained throughput, random Manhattan layout, table a third full | at least 6.5 windows a cycle | 6.615, the least of nine seeds (seed 1103; the others 6.731 to 7.477) | bench run `test=workload`, sign-off bench at both levels, [runs/bench_3.rst](runs/bench_3.rst), bench at commit bbeb0a5; the release's sign-off bench runs (build of commit b8cbd30) read the same |
+| Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +17.1 ps at SS in func and bist, hold +10.3 ps at FF in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | **missed**: setup -1.5 ps at SS in func and bist on 4 endpoints (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg` and three more); every other mode and corner met, hold +16.8 ps at SS and +5.4 ps at FF | `make flat-sta` on the release, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the tenth routing met it by 3.5 ps ([runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)) |
+| Detailed routing, top | no violation | 0 after 22 rounds (62.8 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Detailed routing, partition | no violation | 0 after 6 rounds (43.0 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Global routing, top | no overflow | 0, 7 extra iterations | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 (the partition database equals the sixth routing's, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)) |
+| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 698.0 ps at SS, 505.6 ps at TT, 392.0 ps at FF in every mode; skew 161.7 ps over all of them; port registers within 32.2 ps of the mean in func and bist and 50.4 ps in shift and capture; worst clock edge 38.2 ps; sign-off `clocks` passes | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Instances a partition | 24,000 planned | 46,826 synthesized | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Instances at the top | 17,000 planned | 36,987 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| SLVT share | at most 28% | 4.25% at the top, 0.66% in the partition, 1.21% over the die | `make check-vt`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 32.2 ps at SS, 21.2 ps at TT, 15.6 ps at FF in func and bist, 50.4, 44.1 and 39.4 ps in shift and capture; 5.7 ps for `pclk`, 16.1 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Idle standard-cell power | at most 15% of full load | 4.54% at TT (2.12 mW of 46.59 mW), 9.86% at SS | `make idle-power`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top scan-shift-pcl_part`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs (clean, and a stuck bit in a bank, a line buffer and an overflow macro) | `make bist-netlist`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck` (RTL at bbeb0a5), `make xcheck-netlist` on the release, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 
 The bench, coverage and mutant figures come from each level's whole sign-off run of the release: the bench and
 coverage pass at both levels, the partition's mutants reach 100% (90% in control logic), and the top's survivors
