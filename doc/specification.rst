@@ -651,8 +651,19 @@ for up to four rounds. This keeps the port registers within the port skew limit 
 
 At the top, the four root gates hang on a trunk of their own from the clock port, so that the
 partitions' deeper trees see the clock early. A chain of buffers at the port then delays the top's
-register trunk by the difference between the partitions' mean register arrival (their clock pin plus
-the insertion that their timing views give) and the top's. The SRAMs' clock pins are left off while
+register trunk by the difference between the partitions' mean register arrival and the top's, at SS,
+each register's arrival taken midway between its early and late latency as the port budgets take it.
+The partitions' mean is their clock pin's arrival plus the partition's own mean insertion at the edge
+that the pin sees, which the partition's abstract stage measures at edges from 0 to 120 ps; the
+timing views give only the shortest and longest clock paths, whose midpoint lay 20.6 ps under that
+mean. Whole stages set the delay to within half a stage, and then the chain's buffers move one
+threshold voltage at a time (RVT, LVT, SLVT) while that brings the two means closer. The repair stage
+after routing runs the same trim on the extracted routes, both ways, since the one long wire from
+the chain to the main tree's root moved the top's registers by 16 to 19 ps between two builds of equal
+placement. A threshold voltage swap keeps the cell's footprint, so no route changes. With the two
+means equal, the flat reading of the die, whose mean the partitions' registers set, and the
+hierarchical reading, whose mean is the top's registers' alone, count the port budgets from registers
+of nearly the same arrival. The SRAMs' clock pins are left off while
 the tree is built, because the tree builder otherwise gives them a shorter tree of their own and
 clocks them ahead of the registers that drive their addresses. Each SRAM then gets a clock buffer of
 its own at its clock pins, driven from the input of the nearest leaf buffer of its own gate's tree,

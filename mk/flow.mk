@@ -137,6 +137,7 @@ endef
 FINAL_FROM_pcl_part ?= 5_3_eco
 FINAL_FROM_pcl_top ?= 5_4_hold
 
+PART_INSERTION := build/pcl_part/pcl_part_insertion_SS.tsv
 PART_VIEWS := build/pcl_part/pcl_part.lef build/pcl_part/pcl_part_SS.lib build/pcl_part/pcl_part_TT.lib \
     build/pcl_part/pcl_part_FF.lib
 
@@ -146,12 +147,21 @@ $(eval $(call block_stages,pcl_top,$(PART_VIEWS),build/pcl_part/6_final.gds $(PA
 # The top's chains run through the partition's segments
 build/pcl_top/3_place.inputs: build/pcl_part/scan_chains.tsv
 
+# Inputs of the top's stages that block_stages does not list: every stage after the floorplan reads
+# the partition's views and the top's settings, the tree stage builds the partitions' trunk with the
+# stitching helpers, and the tree and repair stages balance the register trunk against the partition's
+# clock insertion. The partition's own stages after its floorplan still miss its settings file.
+TOP_STAGES_AFTER_FLOORPLAN := 3_1_global 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_hold 6_final
+$(foreach stage,$(TOP_STAGES_AFTER_FLOORPLAN),build/pcl_top/$(stage).inputs): flow/pcl_top/setup.tcl $(PART_VIEWS)
+build/pcl_top/4_cts.inputs: flow/lib/stitch.tcl flow/lib/register_trunk.tcl $(PART_INSERTION)
+build/pcl_top/5_3_eco.inputs: flow/lib/register_trunk.tcl $(PART_INSERTION)
+
 # Partition views for the top, one corner a session
 build/pcl_part/abstract.inputs: build/pcl_part/6_final.odb $(FLOW_COMMON) flow/lib/abstract.tcl flow/lib/model.tcl \
     constraints/pcl_part.sdc flow-force
 	$(hash_inputs)
 
-$(PART_VIEWS) &: build/pcl_part/abstract.inputs
+$(PART_VIEWS) $(PART_INSERTION) &: build/pcl_part/abstract.inputs
 	$(call run_stage,pcl_part,CORNER=slow $(OPENROAD) -no_init -exit flow/lib/abstract.tcl,abstract_SS)
 	$(call run_stage,pcl_part,CORNER=typical $(OPENROAD) -no_init -exit flow/lib/abstract.tcl,abstract_TT)
 	$(call run_stage,pcl_part,CORNER=fast $(OPENROAD) -no_init -exit flow/lib/abstract.tcl,abstract_FF)

@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/$block/route.tcl
 source flow/lib/stitch.tcl
 source flow/lib/clock_balance.tcl
+source flow/lib/register_trunk.tcl
 
 # Only the top's own clk registers and SRAMs are balanced. The partitions' pins are meant to be early,
 # and the APB and TAP registers are on other clocks. Left out of the balance, the SRAMs kept the
@@ -369,28 +370,11 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
   puts [format "cts: %s clock pin at %.1f ps" $part [get_property [get_pins $part/clk] arrival_max_rise]]
 }
 
-# Mean clock arrival at the slow corner of the top's registers and of the partitions' registers,
-# the latter from the partitions' clock pins and the insertion delay that their views give
-proc view_insertion {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([0-9.]+)"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} \
-      $text -> low high]} {
-    error "cts: no clock tree path in $file"
-  }
-  return [expr {($low + $high) / 2.0}]
-}
-set top_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match u_part* [get_full_name $pin]]} {
-    lappend top_pins $pin
-  }
-}
-set part_pins [get_pins {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}]
-set part_insertion [view_insertion build/pcl_part/pcl_part_SS.lib]
-set top_mean [mean_arrival $top_pins]
-set part_mean [expr {[mean_arrival $part_pins] + $part_insertion}]
+# The top's registers are balanced against the partitions' registers at the slow corner (see
+# flow/lib/register_trunk.tcl), with the partitions' mean from the insertion that their abstract stage
+# measured
+set insertion_table [read_partition_insertion build/pcl_part/pcl_part_insertion_SS.tsv]
+lassign [register_means $insertion_table] top_mean part_mean
 puts [format "cts: top registers at %.1f ps, partition registers at %.1f ps" $top_mean $part_mean]
 
 # Delay the register trunk by the difference, with a chain of buffers at the port. The first estimate
@@ -407,10 +391,14 @@ foreach iterm [$clk_net getITerms] {
     $iterm connect $register_trunk
   }
 }
+# The chain stands at the port, from which the tree builder balanced the root's two subtrees: the
+# main tree's root buffer some 160 um north and the delay buffers of the register subtree beside the
+# port. The one long wire north has no route held: the routes moved the top's registers by 16 to 19 ps
+# between two builds of equal placement (30.7 fF against 35.1 fF routed), so the repair stage after
+# routing trims the chain again on the extracted routes (flow/pcl_top/eco.tcl).
 set register_chain {}
 proc build_register_chain {stages} {
   global register_chain clk_net register_trunk register_chain_cell port_x port_y
-  set block [ord::get_db_block]
   foreach buffer $register_chain {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -438,8 +426,7 @@ proc build_register_chain {stages} {
 set stages [expr {max(1, int(round(($part_mean - $top_mean) / $register_chain_delay)))}]
 for {set round 1} {1} {incr round} {
   build_register_chain $stages
-  set top_mean [mean_arrival $top_pins]
-  set part_mean [expr {[mean_arrival $part_pins] + $part_insertion}]
+  lassign [register_means $insertion_table] top_mean part_mean
   set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]
   puts [format "cts: %d delay stages, top registers at %.1f ps, partition registers at %.1f ps" $stages \
     $top_mean $part_mean]
@@ -448,7 +435,15 @@ for {set round 1} {1} {incr round} {
   }
   incr stages $change
 }
-puts [format "cts: %d delay stages, top registers now at %.1f ps" $stages [mean_arrival $top_pins]]
+# The stages are of the slowest threshold voltage, so the trim can only speed the chain up here: a
+# chain that leaves the top's registers early gets one more stage first.
+if {$part_mean > $top_mean} {
+  incr stages
+  build_register_chain $stages
+}
+trim_register_chain $register_chain $insertion_table "tree stage"
+estimate_parasitics -placement
+puts [format "cts: %d delay stages" $stages]
 
 # Gated branches and leaves that the tree builder left early are delayed toward the mean. Without
 # this a collector register was clocked 126 ps ahead of the register that feeds it.

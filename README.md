@@ -168,11 +168,11 @@ Changes since the freeze, up to the release:
   gained nothing. It judges slew once, before it routes its nets again, so it does not see nets that its routing
   moves; it copies no driver whose inputs reach a partition, and holds only the partitions' inputs, not the
   SRAMs', to the view's budget. Its DRT-1231 retry has not yet been seen to run.
-- Stage input lists in `mk/flow.mk` miss files that the stages' scripts read: `flow/$block/setup.tcl`, which
-  `flow/lib/common.tcl` sources, from the tree stage on; `flow/lib/stitch.tcl` in the top's tree stage; and the
-  partition's views in the top's stages after its floorplan. An edit of one of them that leaves the earlier stages'
-  databases as they were would not rerun those stages. Adding them changes every later stage's input hash and so
-  reruns the top from its tree stage, which does not repeat exactly, so it waits for the next rebuild.
+- The partition's stages after its floorplan do not list `flow/pcl_part/setup.tcl`, which `flow/lib/common.tcl`
+  sources, among their inputs in `mk/flow.mk`, so an edit of it alone would not rerun them. The top's stages
+  list their settings, the stitching helpers of its tree stage, and the partition's views and clock insertion
+  table. Listing the file for the partition changes the input hash of every partition stage from placement on
+  and reruns the partition, so it waits for the next rebuild of both levels.
 - Flow readability left for the next rebuild of both levels: the hold stage's register buffer creates its
   cell and net by hand where `new_inst` and `new_net` in `flow/lib/stitch.tcl` do the same, and its driver
   copy twins the leaf split in `flow/pcl_top/cts.tcl` and the centroid of `split_net` in
