@@ -8,7 +8,7 @@ TOP_DB = build/pcl_top/$(CHECK_STAGE).odb
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-floorplan-final check-floorplan-bad \
         check-chains-pcl_part check-chains-pcl_top check-chains-bad check-lockup-fanout-bad idle-power \
-        idle-power-bad
+        idle-power-bad trunk-table trunk-table-bad
 
 # Run a check and keep its log: $(call run_check,command,log)
 define run_check
@@ -89,6 +89,20 @@ idle-power:
 idle-power-bad:
 	$(call expect_failure,$(PYTHON) scripts/idle_power.py report --stage $(POWER_STAGE) --idle-run workload,idle_power,FAIL idle)
 
-checks: check-vt check-floorplan-final check-chains-pcl_part check-chains-pcl_top idle-power
+# The partition's clock insertion table, which the top's tree and repair stages balance against: read,
+# and read faulty (an unparsed line, a single row, an edge beyond its rows)
+TRUNK_TABLE := build/pcl_part/pcl_part_insertion_SS.tsv
+trunk-table:
+	$(call run_check,TABLE=$(TRUNK_TABLE) EDGE=50 $(OPENROAD) -no_init -exit scripts/trunk_table.tcl,trunk_table)
 
-checks-bad: check-vt-bad check-floorplan-bad check-chains-bad check-lockup-fanout-bad idle-power-bad
+trunk-table-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@{ cat $(TRUNK_TABLE); echo "60.0 355.07 ps"; } > $(CHECK_DIR)/bad/trunk_unparsed.tsv
+	@grep -v '^#' $(TRUNK_TABLE) | head -1 > $(CHECK_DIR)/bad/trunk_one_row.tsv
+	$(call expect_failure,TABLE=$(CHECK_DIR)/bad/trunk_unparsed.tsv EDGE=50 $(OPENROAD) -no_init -exit scripts/trunk_table.tcl,trunk_unparsed,unparsed line)
+	$(call expect_failure,TABLE=$(CHECK_DIR)/bad/trunk_one_row.tsv EDGE=0 $(OPENROAD) -no_init -exit scripts/trunk_table.tcl,trunk_one_row,two at least needed)
+	$(call expect_failure,TABLE=$(TRUNK_TABLE) EDGE=500 $(OPENROAD) -no_init -exit scripts/trunk_table.tcl,trunk_edge,outside the partition)
+
+checks: check-vt check-floorplan-final check-chains-pcl_part check-chains-pcl_top idle-power trunk-table
+
+checks-bad: check-vt-bad check-floorplan-bad check-chains-bad check-lockup-fanout-bad idle-power-bad trunk-table-bad
