@@ -23,18 +23,37 @@ eco_summary "before the delay cells"
 
 # Judge every mode, each mode and corner in a session of its own
 set margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10.0}]
+if {[file exists flow/$block/hold.tcl]} {
+  source flow/$block/hold.tcl
+}
+# An endpoint whose worst hold path starts at an input port may be held to a larger target, by a block
+# setting (see flow/pcl_top/hold.tcl)
+set port_allowance [expr {[info exists eco_hold_port_allowance] ? $eco_hold_port_allowance : 0.0}]
+proc hold_from_input_port {pin} {
+  set path [find_timing_paths -path_delay min -to $pin]
+  return [expr {[llength $path] && [get_property [get_property $path startpoint] is_port]}]
+}
 set judged [mode_slacks 5_3_eco $block_dir/5_4_hold.spef {func shift capture bist}]
 set records {}
+set port_records 0
 foreach pin [repair_endpoints] {
   set name [get_full_name $pin]
-  if {![dict exists $judged $name hold] || [dict get $judged $name hold] >= $margin} {
+  if {![dict exists $judged $name hold] || [dict get $judged $name hold] >= $margin + $port_allowance} {
+    continue
+  }
+  set target $margin
+  if {$port_allowance > 0 && [hold_from_input_port $pin]} {
+    set target [expr {$margin + $port_allowance}]
+    incr port_records
+  }
+  if {[dict get $judged $name hold] >= $target} {
     continue
   }
   set setup [expr {[dict exists $judged $name setup] ? [dict get $judged $name setup] : 1e6}]
-  lappend records [list $name [dict get $judged $name hold] $setup $pin [dict get $judged $name hold_reading]]
+  lappend records [list $name [dict get $judged $name hold] $setup $pin [dict get $judged $name hold_reading] $target]
 }
 set records [lsort -real -index 1 $records]
-puts "eco_hold: [llength $records] endpoints under $margin ps of hold in some mode"
+puts "eco_hold: [llength $records] endpoints under $margin ps of hold in some mode, $port_records of them from input ports under [expr {$margin + $port_allowance}] ps"
 
 # Delay cells from the least delay to the most
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -50,7 +69,7 @@ set skipped 0
 set new_insts {}
 set new_ids {}
 foreach record $records {
-  lassign $record name hold setup pin reading
+  lassign $record name hold setup pin reading target
   set hold_before [get_property $pin slack_min]
   set setup_before [get_property $pin slack_max]
   set chain {}
@@ -85,7 +104,7 @@ foreach record $records {
       }
       break
     }
-    set met [expr {$hold + $gained >= $margin}]
+    set met [expr {$hold + $gained >= $target}]
   }
   set gained [expr {[get_property $pin slack_min] - $hold_before}]
   set lost [expr {$setup_before - [get_property $pin slack_max]}]
