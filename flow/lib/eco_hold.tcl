@@ -36,9 +36,25 @@ proc hold_from_input_port {pin} {
 set judged [mode_slacks 5_3_eco $block_dir/5_4_hold.spef {func shift capture bist}]
 set records {}
 set port_records 0
+# In shift and capture the clock gates' test enable is held at 1, and OpenSTA passes no clock edge
+# through such a gate, so the mode sessions leave the registers behind the gates untimed there, while
+# sign-off times them. Their scan inputs are timed in no mode session: the flat reading of the eleventh
+# routing missed hold by 9.4 ps at FF in shift on scan_in[26] into such a register, which this stage had
+# not judged. An endpoint that no mode session timed for hold is judged by this session's reading, with
+# the test pins free and the gates passing the clock.
+set session_judged 0
 foreach pin [repair_endpoints] {
   set name [get_full_name $pin]
-  if {![dict exists $judged $name hold] || [dict get $judged $name hold] >= $margin + $port_allowance} {
+  if {![dict exists $judged $name hold]} {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+      continue
+    }
+    dict set judged $name hold $slack
+    dict set judged $name hold_reading "this session, test pins free"
+    incr session_judged
+  }
+  if {[dict get $judged $name hold] >= $margin + $port_allowance} {
     continue
   }
   set target $margin
@@ -53,6 +69,7 @@ foreach pin [repair_endpoints] {
   lappend records [list $name [dict get $judged $name hold] $setup $pin [dict get $judged $name hold_reading] $target]
 }
 set records [lsort -real -index 1 $records]
+puts "eco_hold: $session_judged endpoints timed for hold by no mode session, judged in this session"
 puts "eco_hold: [llength $records] endpoints under $margin ps of hold in some mode, $port_records of them from input ports under [expr {$margin + $port_allowance}] ps"
 
 # Delay cells from the least delay to the most
