@@ -85,10 +85,16 @@ set inserted 0
 set skipped 0
 set new_insts {}
 set new_ids {}
+# A pin's slack, or 1e6 ps where nothing constrains it: a scan input behind a clock gate has no setup
+# check in the repair session, whose constraints cut setup from the scan inputs
+proc pin_slack {pin check} {
+  set slack [get_property $pin $check]
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : 1e6}]
+}
 foreach record $records {
   lassign $record name hold setup pin reading target
-  set hold_before [get_property $pin slack_min]
-  set setup_before [get_property $pin slack_max]
+  set hold_before [pin_slack $pin slack_min]
+  set setup_before [pin_slack $pin slack_max]
   set chain {}
   set load $pin
   set met 0
@@ -108,8 +114,8 @@ foreach record $records {
     } else {
       break
     }
-    set gained [expr {[get_property $pin slack_min] - $hold_before}]
-    set lost [expr {$setup_before - [get_property $pin slack_max]}]
+    set gained [expr {[pin_slack $pin slack_min] - $hold_before}]
+    set lost [expr {$setup_before - [pin_slack $pin slack_max]}]
     if {$setup - $lost < $setup_margin} {
       # Undo the step that cost too much setup
       if {[lindex $step 0] eq "size"} {
@@ -123,8 +129,8 @@ foreach record $records {
     }
     set met [expr {$hold + $gained >= $target}]
   }
-  set gained [expr {[get_property $pin slack_min] - $hold_before}]
-  set lost [expr {$setup_before - [get_property $pin slack_max]}]
+  set gained [expr {[pin_slack $pin slack_min] - $hold_before}]
+  set lost [expr {$setup_before - [pin_slack $pin slack_max]}]
   set masters [lmap cell $chain {get_property $cell ref_name}]
   puts [format "eco_hold: %s hold %.1f ps (%s), setup %.1f ps: %s, hold %+.1f ps, setup %+.1f ps%s" $name $hold \
     $reading $setup [expr {[llength $chain] ? [join $masters " "] : "no cell"}] $gained [expr {-$lost}] \
