@@ -654,9 +654,10 @@ partitions' deeper trees see the clock early. A chain of buffers at the port the
 register trunk by the difference between the partitions' mean register arrival and the top's, at SS,
 each register's arrival taken midway between its early and late latency as the port budgets take it.
 The partitions' mean is their clock pin's arrival plus the partition's own mean insertion at the edge
-that the pin sees, which the partition's abstract stage measures at edges from 0 to 120 ps; the
-timing views give only the shortest and longest clock paths, whose midpoint lay 20.6 ps under that
-mean. Whole stages set the delay to within half a stage, and then the chain's buffers move one
+that the pin sees, which the partition's abstract stage measures at edges from 0 to 120 ps. The
+timing views give only the shortest and longest clock paths; the release's tree stage added their
+midpoint (340.4 ps) to the pins' late arrival and set the top's late arrival against it, while the
+partition's registers' mean late arrival is 361.0 ps at a step edge. Whole stages set the delay to within half a stage, and then the chain's buffers move one
 threshold voltage at a time (RVT, LVT, SLVT) while that brings the two means closer. The repair stage
 after routing runs the same trim on the extracted routes, both ways, since the one long wire from
 the chain to the main tree's root moved the top's registers by 16 to 19 ps between two builds of equal
@@ -695,6 +696,16 @@ on the extracted routes, and setup is read the same way at SS. Every endpoint wh
 the modes is under 10 ps gets a chain of delay cells, grown one cell or one size at a time. Each step
 is timed in the repair session, and a step is kept only while the worst mode's setup, less what the
 step costs, stays above the setup margin.
+
+Two kinds of endpoint are judged otherwise at the top. In ``shift`` and ``capture`` the clock gates' test
+enable is held at 1, and the sessions' timer (OpenSTA) then passes no clock edge through a gate, so the
+registers behind the gates are untimed there while sign-off times them: an endpoint that no mode session
+times for hold, in practice a scan input of such a register, is judged in the repair session's own
+reading, with the test pins free. And an endpoint whose worst hold path starts at an input port is held
+to the 10 ps margin plus 25 ps. Each port's budget counts from the register nearest the mean clock
+arrival, the top's own in the hierarchical reading and the die's in the flat one; the register trunk
+makes the two agree at SS, where the port setup paths bind, and at FF the flat reading's reference then
+lies about 22 ps earlier, because the trunk's long wires do not speed up with the cells.
 
 
 Resets

@@ -465,5 +465,14 @@ the last column.
      - 0 router violations after 22 rounds; sign-off drc passes
      - 4,685
      - `release_1.rst <release_1.rst>`_
+   * - pcl_top
+     - eleventh routing, from the tree stage in the release's clone: third final, sign-off, flat timing
+     - +3.8
+     - 0
+     - +8.4
+     - 0 after 12 extra iterations
+     - 0 router violations after 21 rounds; flat timing met in every mode at SS and FF
+     - 4,719
+     - `pcl_top_route_11.rst <pcl_top_route_11.rst>`_
 
 n/m: not measured in that run.

@@ -25,16 +25,16 @@ pcl_top,bench_latency_cycles,14
 pcl_top,bench_sustained_windows_per_cycle,6.615
 pcl_top,bench_workload_end_ns,159627
 pcl_top,bench_workload_start_ns,151617
-pcl_top,cell_area_um2,4684.82
+pcl_top,cell_area_um2,4718.58
 pcl_top,core_area_um2,118948
 pcl_top,die_area_um2,119705
 pcl_top,excepted_endpoints,2438
 pcl_top,exceptions,34
-pcl_top,hold_slack_ns,0.010325
-pcl_top,max_delays_ns,14.462
+pcl_top,hold_slack_ns,0.008364
+pcl_top,max_delays_ns,14.4861
 pcl_top,period_ns,0.941
-pcl_top,power_mw,46.7471
-pcl_top,setup_slack_ns,0.01714
+pcl_top,power_mw,46.7746
+pcl_top,setup_slack_ns,0.003836
 pcl_top,synth_cells,27739
 pcl_top,timed_endpoints,40758
-pcl_top,wire_length_um,500214
+pcl_top,wire_length_um,501259

@@ -5,8 +5,9 @@ source flow/lib/model.tcl
 
 # The mean clock arrival of the block's registers at the slow corner, each midway between its early
 # and late latency as the sign-off SDC helper takes it, against the edge at the clock port. The views
-# give only the clock tree's shortest and longest paths, whose midpoint lay 20.6 ps under this mean at a
-# step edge; the top balances its own registers against it (flow/lib/register_trunk.tcl).
+# give only the clock tree's shortest and longest paths, whose midpoint (340.4 ps) lay 20.6 ps under
+# the registers' mean late arrival at a step edge (361.0 ps); the top balances its own registers
+# against this table (flow/lib/register_trunk.tcl).
 set clock_insertion_edges {0 20 40 60 80 100 120}
 proc write_clock_insertion {path} {
   set port [get_ports clk]

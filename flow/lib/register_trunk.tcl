@@ -9,10 +9,11 @@
 # buffers, and the partitions' mean is found from their clock pins at the top and from each
 # partition's own insertion, which the partition's abstract stage measures at its clock pin's edge.
 #
-# The partition's views give its clock tree's shortest and longest paths only. Their midpoint, which
-# the release's tree stage took for the mean, was 340.4 ps at SS where the mean of the partition's
-# registers is 361.0 ps at a step edge and 375.3 ps at a 40 ps edge: the top's registers came out
-# 19 ps ahead of the die's mean, and the flat reading missed setup on m_axis_tready by 1.5 ps.
+# The partition's views give its clock tree's shortest and longest paths only. The release's tree
+# stage added their midpoint, 340.4 ps at SS, to the partition pins' late arrival and compared that with
+# the top's registers' late arrival, where the partition's registers' mean late arrival is 361.0 ps at
+# a step edge and 375.3 ps at a 40 ps edge: the top's registers came out 19 ps ahead of the die's mean,
+# and the flat reading missed setup on m_axis_tready by 1.5 ps.
 
 # The partition's mean insertion at SS against the edge at its clock pin: {{edge ps} {mean ps}} rows
 proc read_partition_insertion {path} {

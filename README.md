@@ -14,13 +14,24 @@ signoff SIGNOFF_JOBS=8` to its end in 3 hours 47.8 minutes: it built both levels
 SIGNOFF PASS for the partition (28 checks) and for the top (30 checks), and `signoff run --release` passes at both
 levels on the same databases ([runs/release_1.rst](runs/release_1.rst)). The records of that run, and
 `runs/signoff.csv` written from it, were committed after it; no RTL, constraint, flow script or sign-off
-configuration changed. The figures below are that build's unless a row says otherwise.
+configuration changed.
 
-Closed: every sign-off check at both levels in every mode and corner, the outline goals, throughput, latency,
-BIST time, IR drop, idle power, scan, BIST and the four-state check on the final netlists, the hand-off views and
-their Liberty model check. Open: flat timing of the released die misses setup by 1.5 ps at SS in func and bist on
-four paths from `m_axis_tready` into the collector's output register, which the hierarchical sign-off meets by
-17.1 ps, and the top's tree stage does not repeat exactly from run to run. The open items are listed at the end.
+**After the release**, the top was built again from its tree stage in the release's clone, which `make` brought to
+commit 26c74d2 and reran only where the inputs' content changed (the eleventh routing,
+[runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst)). The tree stage now balances the top's registers against the
+partitions' measured mean clock insertion and trims the delay chain by threshold-voltage swaps, the repair stage
+repeats the trim on the extracted routes, and the hold stage judges the endpoints that its mode sessions cannot time
+and holds paths from input ports to a larger target. On that build the top's whole sign-off ends SIGNOFF PASS (30
+checks), the partition's sign-off passes again on its unchanged database, and `make flat-sta` meets setup and hold
+in every mode at SS and FF. The targets table gives that build's figures where a row names it, and the release's
+elsewhere.
+
+Closed: every sign-off check at both levels in every mode and corner, flat timing of the whole die, the outline
+goals, throughput, latency, BIST time, IR drop, idle power, scan, BIST and the four-state check on the final
+netlists, the hand-off views and their Liberty model check. Open: the rebuilt top has not been through a release
+run from a clean clone of one commit, nor through `make handoff` and `make check-model`, and the top's tree stage does
+not repeat exactly from run to run. The open
+items are listed at the end.
 
 ## Targets and results
 
@@ -30,34 +41,34 @@ four paths from `m_axis_tready` into the collector's output register, which the 
 | Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +17.1 ps at SS in func and bist, hold +10.3 ps at FF in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | **missed**: setup -1.5 ps at SS in func and bist on 4 endpoints (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg` and three more); every other mode and corner met, hold +16.8 ps at SS and +5.4 ps at FF | `make flat-sta` on the release, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the tenth routing met it by 3.5 ps ([runs/pcl_top_route_10.rst](runs/pcl_top_route_10.rst)) |
-| Detailed routing, top | no violation | 0 after 22 rounds (62.8 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +3.8 ps at SS in func and bist (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`), hold +8.4 ps at FF in every mode | eleventh routing, sign-off, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read +17.1 and +10.3 ps |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | met: setup +6.6 ps at SS in func and bist, hold +16.8 ps at SS and +5.5 ps at FF (a partition path) in every mode; `FLAT TIMING PASS` | `make -j2 flat-sta` on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release missed setup by 1.5 ps ([runs/release_1.rst](runs/release_1.rst)) |
+| Detailed routing, top | no violation | 0 after 21 rounds (117 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | Detailed routing, partition | no violation | 0 after 6 rounds (43.0 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Global routing, top | no overflow | 0, 7 extra iterations | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Global routing, top | no overflow | 0, 12 extra iterations | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 (the partition database equals the sixth routing's, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)) |
-| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 698.0 ps at SS, 505.6 ps at TT, 392.0 ps at FF in every mode; skew 161.7 ps over all of them; port registers within 32.2 ps of the mean in func and bist and 50.4 ps in shift and capture; worst clock edge 38.2 ps; sign-off `clocks` passes | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 722.1 ps at SS, 531.2 ps at TT, 419.0 ps at FF in every mode; skew 164.0 ps over all of them; port registers within 34.1 ps of the mean in func and bist and 49.6 ps in shift and capture; worst clock edge 42.3 ps; sign-off `clocks` passes | sign-off figures, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read 698.0, 505.6 and 392.0 ps |
+| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | Instances a partition | 24,000 planned | 46,826 synthesized | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Instances at the top | 17,000 planned | 36,987 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| SLVT share | at most 28% | 4.25% at the top, 0.66% in the partition, 1.21% over the die | `make check-vt`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 32.2 ps at SS, 21.2 ps at TT, 15.6 ps at FF in func and bist, 50.4, 44.1 and 39.4 ps in shift and capture; 5.7 ps for `pclk`, 16.1 ps for `tck`; partition 25.4 ps; sign-off `clocks` passes at both levels | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Idle standard-cell power | at most 15% of full load | 4.54% at TT (2.12 mW of 46.59 mW), 9.86% at SS | `make idle-power`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top scan-shift-pcl_part`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs (clean, and a stuck bit in a bank, a line buffer and an overflow macro) | `make bist-netlist`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck` (RTL at bbeb0a5), `make xcheck-netlist` on the release, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Instances at the top | 17,000 planned | 37,338 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| SLVT share | at most 28% | 4.74% at the top, 0.66% in the partition, 1.29% over the die | `make check-vt`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 (partition: release) |
+| Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 34.1 ps at SS, 30.4 ps at TT, 26.5 ps at FF in func and bist, 49.6, 44.6 and 40.7 ps in shift and capture; partition 25.4 ps; sign-off `clocks` passes at both levels | sign-off figures, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 (`pclk` and `tck` and the partition as in the release) |
+| Idle standard-cell power | at most 15% of full load | 4.59% at TT (2.14 mW of 46.65 mW), 9.94% at SS | `make idle-power`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top scan-shift-pcl_part`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 ; passes again on the eleventh routing's final netlists ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; scan shift of the top only, the partition's netlist being the release's) |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs (clean, and a stuck bit in a bank, a line buffer and an overflow macro) | `make bist-netlist`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 ; passes again on the eleventh routing's final netlists ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; scan shift of the top only, the partition's netlist being the release's) |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck` (RTL at bbeb0a5), `make xcheck-netlist` on the release, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 ; passes again on the eleventh routing's final netlists ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; scan shift of the top only, the partition's netlist being the release's) |
 
 The bench, coverage and mutant figures come from each level's whole sign-off run of the release: the bench and
 coverage pass at both levels, the partition's mutants reach 100% (90% in control logic), and the top's survivors
 are three, each argued equivalent at the ports ([runs/mutants_3.rst](runs/mutants_3.rst)). Timing and electrical
 figures are sign-off's, on extracted parasitics, unless a row names the flow; every path through an SRAM rests on
-the kit's typical-only model. Power at the workload is 46.75 mW for the block, each partition counted at 8.03 mW.
+the kit's typical-only model. Power at the workload is 46.77 mW for the block on the eleventh routing (46.75 mW in the release), each partition counted at 8.03 mW.
 
 ## Running it
 
@@ -117,31 +128,36 @@ Changes since the freeze, up to the release:
 - `doc/specification.rst`: units, pipeline, derivations of throughput, buffers, resets, clocking, floorplan and power.
 - `doc/lookup_model.rst`: the Murphi models of the lookup ordering and their findings.
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them.
-- `doc/integration.rst`: notes for the chip team.
+- `doc/integration.rst`: notes for the chip team, on the released die of release 1.0.
 - `doc/test.rst`: the TAP, memory BIST and scan for the test engineer.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Open items
 
-- Flat timing of the released die misses setup at SS in func and bist by 1.5 ps on 4 endpoints, all from
-  `m_axis_tready` into `u_collect/m_axis_tdata` registers; the hierarchical sign-off meets the same path by
-  17.1 ps, and the tenth routing's die met flat timing by 3.5 ps. The two readings count the port budget from
-  registers 18.6 ps apart: the flat reading from a partition register (760.9 ps, late, SS), since the partitions'
-  registers dominate the die's mean, and the hierarchical one from a top register (742.3 ps). The tree stage
-  balances the top's registers against the midpoint of the partition view's earliest and latest clock path
-  (340.4 ps at SS) rather than the partitions' routed mean arrival, and in this build the top's registers came out
-  17.5 ps earlier than in the tenth routing, 16 ps of it on the one 162 um wire from the register delay chain to
-  the register tree's root buffer, which routed with 30.7 fF here and 35.1 fF there. Closing it needs another
-  build of the top, with that wire held to a routing the balance can count on
-  ([runs/release_1.rst](runs/release_1.rst)).
+- Flat timing of the released die (release 1.0) missed setup by 1.5 ps at SS on `m_axis_tready` into the
+  collector's output register, because the tree stage balanced the top's registers against the midpoint of the
+  partition view's shortest and longest clock paths, 20.6 ps under the partition registers' mean late arrival. The
+  eleventh routing
+  closes it ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst)), but that build has not been through
+  `make signoff` and `signoff run --release` from a clean clone of one commit: the next release does that.
+- The worst port setup path of the rebuilt top, `m_axis_tready` into `u_collect/m_axis_tdata[51]_reg`, meets by
+  3.8 ps in sign-off and 6.6 ps in the flat reading. Its data path is SLVT throughout, and the capture register's
+  clock arrives about 100 ps (late reference against early capture, OCV included) ahead of the reference
+  register's, so the repair stage could not reach its 20 ps margin. Shortening the top's insertion would take OCV
+  off it.
+- The register trunk balances the top's registers against the partitions' at SS, where the port setup paths
+  bind. At FF the trunk's long wires keep the top's registers later, and the flat reading's reference for the port
+  budgets lies about 22 ps earlier than the hierarchical one; the hold stage covers that with a fixed 25 ps
+  allowance on paths from input ports (`flow/pcl_top/hold.tcl`), measured on one build rather than computed.
 - The top's clock tree stage does not repeat exactly. From the same inputs at 12 threads, five runs of it ended in
   three different databases, first told apart by the count of instances or the HPWL of its last
   `optimize_mirroring`; two runs in different folders gave equal results, so the folder does not set it. The
   release is the database of its own clean build, not the tenth routing's. The partition's flow repeated exactly
   in all three of its builds. The cause in the top's tree stage was not found.
-- Insertion delay at the top was not shortened: nine delay stages at the port, and the trunk's branches to the
-  south partitions carry four delay stages each so that all four partition pins are clocked within 14 ps of each
-  other at the tree stage.
+- Insertion delay at the top was not shortened: eleven delay stages at the port in the eleventh routing (nine in
+  the release, which balanced against too early a partition mean), and the trunk's branches to the south
+  partitions carry four delay stages each so that all four partition pins are clocked within 14 ps of each other
+  at the tree stage.
 - Throughput is 6.615 windows a cycle at the least of nine workload cases, 1.8% over 6.5
   ([runs/bench_3.rst](runs/bench_3.rst)). Eight cache entries measured 6.825 for about 400 um2 a
   partition, the next step if more margin is needed.
