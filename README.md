@@ -137,9 +137,8 @@ Changes since the freeze, up to the release:
 - Flat timing of the released die (release 1.0) missed setup by 1.5 ps at SS on `m_axis_tready` into the
   collector's output register, because the tree stage balanced the top's registers against the midpoint of the
   partition view's shortest and longest clock paths, 20.6 ps under the partition registers' mean late arrival. The
-  eleventh routing
-  closes it ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst)), but that build has not been through
-  `make signoff` and `signoff run --release` from a clean clone of one commit: the next release does that.
+  eleventh routing closes it ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst)), but that build has not
+  been through `make signoff` and `signoff run --release` from a clean clone of one commit: the next release does that.
 - The worst port setup path of the rebuilt top, `m_axis_tready` into `u_collect/m_axis_tdata[51]_reg`, meets by
   3.8 ps in sign-off and 6.6 ps in the flat reading. Its data path is SLVT throughout, and the capture register's
   clock arrives about 100 ps (late reference against early capture, OCV included) ahead of the reference
