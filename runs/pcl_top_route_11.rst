@@ -234,8 +234,12 @@ scan-shift-pcl_top`` passes (32 chains, both tester skews).
 ``make bist-netlist`` passes (4 runs: clean and three planted faults) and ``make xcheck-netlist`` passes, both on
 the third final's netlists.
 
-Not run on this build: ``make handoff``, ``make check-model`` and ``make clock-ports-pcl_top``, which passed on the
-release, and the partition's scan shift (its netlist is the release's). The partition's whole sign-off ran again
+``make clock-ports-pcl_top`` on the third final passes: top ``clk`` port registers within 33.8, 30.2 and 26.3 ps
+of the mean at SS, TT and FF in func and bist (limit 47.05 ps), 49.9, 44.8 and 40.9 ps in shift and capture
+(limit 500 ps); ``pclk`` 5.9 ps, ``tck`` 16.6 ps; clock means 721.8, 531.0 and 418.8 ps for ``clk``.
+
+Not run on this build: ``make handoff`` and ``make check-model``, which passed on the release, and the
+partition's scan shift and clock ports (its netlist and database are the release's). The partition's whole sign-off ran again
 in the clone on its unchanged database and ended SIGNOFF PASS (29 checks).
 
 After this build, the header comments of ``flow/lib/register_trunk.tcl`` and ``flow/lib/abstract.tcl`` were
