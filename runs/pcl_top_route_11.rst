@@ -238,8 +238,12 @@ the third final's netlists.
 of the mean at SS, TT and FF in func and bist (limit 47.05 ps), 49.9, 44.8 and 40.9 ps in shift and capture
 (limit 500 ps); ``pclk`` 5.9 ps, ``tck`` 16.6 ps; clock means 721.8, 531.0 and 418.8 ps for ``clk``.
 
-Not run on this build: ``make handoff`` and ``make check-model``, which passed on the release, and the
-partition's scan shift and clock ports (its netlist and database are the release's). The partition's whole sign-off ran again
+``make handoff`` (5.8 minutes) wrote the views of both levels from the third final with a manifest that names
+commit 12881ca, whose flow scripts differ from the build's 26c74d2 only in the two corrected header comments, and
+``make -j3 check-model`` (8.0 minutes) passes at SS, TT and FF on both levels (top SS output hold: the level's
+earliest arrival at least 0.799 of the model's arc against the 0.760 allowance).
+
+Not run on this build: the partition's scan shift and clock ports (its netlist and database are the release's). The partition's whole sign-off ran again
 in the clone on its unchanged database and ended SIGNOFF PASS (29 checks).
 
 After this build, the header comments of ``flow/lib/register_trunk.tcl`` and ``flow/lib/abstract.tcl`` were

@@ -29,8 +29,7 @@ elsewhere.
 Closed: every sign-off check at both levels in every mode and corner, flat timing of the whole die, the outline
 goals, throughput, latency, BIST time, IR drop, idle power, scan, BIST and the four-state check on the final
 netlists, the hand-off views and their Liberty model check. Open: the rebuilt top has not been through a release
-run from a clean clone of one commit, nor through `make handoff` and `make check-model`, and the top's tree stage does
-not repeat exactly from run to run. The open
+run from a clean clone of one commit, and the top's tree stage does not repeat exactly from run to run. The open
 items are listed at the end.
 
 ## Targets and results
