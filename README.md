@@ -86,7 +86,7 @@ pytest, and the `signoff` command, which is the project's sign-off. `rumur` (Deb
 | `make handoff` | every hand-off view of both levels from their final databases, with a manifest, in `build/handoff` |
 | `make check-model` | the Liberty models of both levels against their routed timing at the ports, SS, TT and FF |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers and scan flops of both placed levels |
-| `make checks` | on the final databases: SLVT share, floorplan, outline and channels, chain walks and lengths, idle power |
+| `make checks` | on the final databases: SLVT share, floorplan, outline and channels, chain walks and lengths, idle power, and the partition's clock insertion table read as the top's flow reads it (`make checks-bad` runs each check on a faulty input) |
 | `make scan-shift bist-netlist xcheck-netlist` | scan shift through every chain, BIST with planted faults and the four-state check, on the final netlists |
 | `make -j2 flat-sta` | flat timing of the whole die, every mode at SS and FF; fails on any failing endpoint, which `make flat-summary-bad` shows on a written setup miss |
 
@@ -191,9 +191,11 @@ Changes since the freeze, up to the release:
   cell and net by hand where `new_inst` and `new_net` in `flow/lib/stitch.tcl` do the same, and its driver
   copy twins the leaf split in `flow/pcl_top/cts.tcl` and the centroid of `split_net` in
   `flow/lib/common.tcl`; its block-input slew limit is derived from a literal 320 ps that repeats the kit's
-  default maximum transition; and `flow/lib/eco.tcl` sets the defaults of the block settings in two places (the
-  register swap beside the threshold list, the setup margin and endpoint swap beside the other margins). Mending
-  them changes inputs of signed-off stages, so it waits for a rebuild.
+  default maximum transition; the hold stage's test for a finite slack (`pin_slack` and the judgement of endpoints
+  that no mode session times, in `flow/lib/eco_hold.tcl`) repeats the one in `flow/lib/mode_slack.tcl`, where one
+  helper in `flow/lib/eco_lib.tcl` would serve both; and `flow/lib/eco.tcl` sets the defaults of the block
+  settings in two places (the register swap beside the threshold list, the setup margin and endpoint swap beside
+  the other margins). Mending them changes inputs of signed-off stages, so it waits for a rebuild.
 - `flow/lib/platform.tcl` says that loading both of the kit's SIMPLE releases left the choice of cell to
   the reading order. In this kit the FF RVT file of release 211120 is a link to release 250407, so both
   names read one library; the flow and sign-off read the same files either way.
