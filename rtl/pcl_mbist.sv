@@ -8,6 +8,7 @@ module pcl_mbist #(
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        start,
+  input  logic                        own,
   output logic                        done,
   output logic [MACROS-1:0]           fail,
   output logic [ADDR_BITS-1:0]        mem_addr,
@@ -76,6 +77,9 @@ module pcl_mbist #(
       address <= '0;
       drain_count <= '0;
       done <= 1'b0;
+    end else if (!own) begin
+      // Leave a run that has been called off, with done still 0 from its start
+      state <= IDLE;
     end else if (state == RUN) begin
       if (two_ops && !phase) begin
         phase <= 1'b1;
@@ -110,8 +114,8 @@ module pcl_mbist #(
       mem_we <= 1'b0;
       mem_re <= 1'b0;
     end else begin
-      mem_we <= (state == RUN) && !start && !read_now;
-      mem_re <= (state == RUN) && !start && read_now;
+      mem_we <= (state == RUN) && own && !start && !read_now;
+      mem_re <= (state == RUN) && own && !start && read_now;
     end
   end
 

@@ -449,6 +449,7 @@ module pcl_part
     .clk      (clk),
     .rst      (reset),
     .start    (bist_begin),
+    .own      (bist_active),
     .done     (bist_done),
     .fail     (bist_fail),
     .mem_addr (bist_addr),

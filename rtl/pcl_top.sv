@@ -122,6 +122,7 @@ module pcl_top
   logic bist_own;
   logic bist_start;
   logic bist_runs;
+  logic bist_seen;
   logic [PARTS-1:0] part_bist_done;
   logic [PARTS*4-1:0] part_bist_fail;
   logic line_bist_done;
@@ -459,7 +460,8 @@ module pcl_top
     .core_reset  (rst_q),
     .core_loaded (core_loaded),
     .bist_mode   (tap_bist_mode),
-    .bist_runs   (bist_runs)
+    .bist_runs   (bist_runs),
+    .bist_seen   (bist_seen)
   );
 
   // Memory BIST control
@@ -469,6 +471,7 @@ module pcl_top
     .tap_bist_mode (tap_bist_mode),
     .tap_bist_go   (tap_bist_go),
     .drained       (drained),
+    .bist_seen     (bist_seen),
     .bist_mode     (bist_mode),
     .bist_own      (bist_own),
     .bist_start    (bist_start),

@@ -30,7 +30,8 @@ module pcl_top_apb (
   input  logic          core_reset,
   input  logic          core_loaded,
   input  logic          bist_mode,
-  input  logic          bist_runs
+  input  logic          bist_runs,
+  output logic          bist_seen
 );
 
   localparam logic [9:0] A_CTRL = 10'h000;
@@ -63,7 +64,7 @@ module pcl_top_apb (
   logic          loaded_s;
   logic          bist_s;
   logic          runs_s;
-  logic          runs_seen_q;
+  logic          seen_q;
 
   logic [1:0]    state_q;
   logic          ready_q;
@@ -136,7 +137,8 @@ module pcl_top_apb (
 
   // Answer plain registers in the access phase, and core registers after the handshake.
   // Any psel seen here is unanswered, so a transfer whose setup phase fell in reset is
-  // still served. A core request is withdrawn when the core is seen in reset.
+  // still served. A raised request always waits for the clk side's answer, which rst_n
+  // does not cut, because only that side knows whether a table write has gone out.
   always_ff @(posedge pclk) begin
     if (rst) begin
       state_q <= P_IDLE;
@@ -185,12 +187,6 @@ module pcl_top_apb (
             ready_q <= 1'b1;
             err_q <= rsp_err;
             prdata_q <= command ? 32'd0 : rsp_data[31:0];
-            state_q <= P_DONE;
-          end else if (core_reset_s) begin
-            req_q <= 1'b0;
-            ready_q <= 1'b1;
-            err_q <= 1'b1;
-            prdata_q <= 32'd0;
             state_q <= P_DONE;
           end
         end
@@ -248,19 +244,20 @@ module pcl_top_apb (
     end
   end
 
-  // Set RELOAD when a BIST run starts, clear it by writing 1
+  // Set RELOAD while BIST holds the memories, clear it by writing 1
   always_ff @(posedge pclk) begin
     if (rst) begin
-      runs_seen_q <= runs_s;
       reload_q <= 1'b0;
-    end else begin
-      runs_seen_q <= runs_s;
-      if (runs_s != runs_seen_q) begin
-        reload_q <= 1'b1;
-      end else if (state_q == P_DONE && penable && pwrite && word == A_STATUS && pwdata[2]) begin
-        reload_q <= 1'b0;
-      end
+    end else if (runs_s) begin
+      reload_q <= 1'b1;
+    end else if (state_q == P_DONE && penable && pwrite && word == A_STATUS && pwdata[2]) begin
+      reload_q <= 1'b0;
     end
+  end
+
+  // Return bist_runs to clk. Not reset, so that presetn never holds back a BIST start.
+  always_ff @(posedge pclk) begin
+    seen_q <= runs_s;
   end
 
   // Keep pready low while presetn is low
@@ -269,5 +266,6 @@ module pcl_top_apb (
   assign prdata = prdata_q;
   assign load = load_q;
   assign req = req_q;
+  assign bist_seen = seen_q;
 
 endmodule

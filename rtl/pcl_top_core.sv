@@ -106,8 +106,6 @@ module pcl_top_core
     if (rst) begin
       state_q <= S_IDLE;
       wait_q <= 3'd0;
-      ack_q <= 1'b0;
-      err_q <= 1'b0;
       hold_q <= 1'b0;
       tbl_valid <= '0;
       tbl_flush <= 1'b0;
@@ -123,16 +121,9 @@ module pcl_top_core
           end
         end
         S_DECIDE: begin
-          if (!is_table) begin
-            err_q <= 1'b0;
-            ack_q <= 1'b1;
-            state_q <= S_ACK;
-          end else if (!loaded_q || bist_mode) begin
-            err_q <= 1'b1;
-            ack_q <= 1'b1;
+          if (!is_table || !loaded_q || bist_mode) begin
             state_q <= S_ACK;
           end else begin
-            err_q <= 1'b0;
             hold_q <= 1'b1;
             state_q <= S_ISSUE;
           end
@@ -150,7 +141,6 @@ module pcl_top_core
         S_WAIT: begin
           if (wait_q == 3'd0) begin
             hold_q <= 1'b0;
-            ack_q <= 1'b1;
             state_q <= S_ACK;
           end else begin
             wait_q <= wait_q - 3'd1;
@@ -158,7 +148,6 @@ module pcl_top_core
         end
         S_ACK: begin
           if (!req_s) begin
-            ack_q <= 1'b0;
             state_q <= S_IDLE;
           end
         end
@@ -166,6 +155,29 @@ module pcl_top_core
           state_q <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  // Answer each request once and hold the answer until the request falls. rst_n does not clear
+  // it but answers a request itself: OKAY for a table write that has gone out to the tables,
+  // which complete it in reset, and an error for anything else not yet answered.
+  always_ff @(posedge clk) begin
+    if (!req_s) begin
+      ack_q <= 1'b0;
+    end else if (!ack_q) begin
+      if (rst) begin
+        ack_q <= 1'b1;
+        err_q <= !(state_q == S_WAIT && op_q == OP_WRITE);
+      end else if (state_q == S_DECIDE && !is_table) begin
+        ack_q <= 1'b1;
+        err_q <= 1'b0;
+      end else if (state_q == S_DECIDE && (!loaded_q || bist_mode)) begin
+        ack_q <= 1'b1;
+        err_q <= 1'b1;
+      end else if (state_q == S_WAIT && wait_q == 3'd0) begin
+        ack_q <= 1'b1;
+        err_q <= 1'b0;
+      end
     end
   end
 

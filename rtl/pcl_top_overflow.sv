@@ -240,6 +240,7 @@ module pcl_top_overflow
     .clk       (clk),
     .rst       (rst),
     .start     (bist_start),
+    .own       (bist_mode),
     .done      (bist_done),
     .fail      (bist_fail),
     .mem_addr  (bist_addr),

@@ -131,12 +131,13 @@ module pcl_top_tap
     end
   end
 
-  // Start BIST on each entry to Run-Test/Idle under MBIST_RUN
+  // Request BIST while in Run-Test/Idle under MBIST_RUN. Each rise starts a run. The request is a
+  // level rather than a toggle, because trst_n can then only lower it, which clk never takes as a start.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       go_q <= 1'b0;
-    end else if (state_d == RUN_TEST_IDLE && state_q != RUN_TEST_IDLE && ir_q == IR_MBIST_RUN) begin
-      go_q <= ~go_q;
+    end else begin
+      go_q <= (state_d == RUN_TEST_IDLE) && (ir_q == IR_MBIST_RUN);
     end
   end
 

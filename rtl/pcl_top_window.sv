@@ -376,6 +376,7 @@ module pcl_top_window
     .clk       (clk),
     .rst       (rst),
     .start     (bist_start),
+    .own       (bist_mode),
     .done      (bist_done),
     .fail      (bist_fail),
     .mem_addr  (bist_addr),

@@ -52,9 +52,9 @@ reason = "trst_n clears the TAP controller, instruction and data registers async
 scheme = "synchroniser"
 from = ["u_apb.req_reg", "u_apb.load_reg",
         "u_core.ack_reg", "u_core.idle_reg", "u_core.loaded_reg", "rst_q_reg",
-        "u_raster.resync_reg", "u_bist.bist_runs_reg", "u_tap.bist_mode_reg", "u_tap.bist_go_reg",
-        "u_bist.status[*]_reg"]
-reason = "single-bit levels, each into its own pcl_sync first stage: the handshake request and acknowledge, CTRL.LOAD, the STATUS bits (IDLE, LOADED, CORE_RESET, RESYNC), the BIST run toggle, the TAP's bist_mode and start toggle, and the registered BIST status, whose done and sticky fail bits are stable once done is set"
+        "u_raster.resync_reg", "u_bist.bist_runs_reg", "u_apb.bist_seen_reg", "u_tap.bist_mode_reg",
+        "u_tap.bist_go_reg", "u_bist.status[*]_reg"]
+reason = "single-bit levels, each into its own pcl_sync first stage: the handshake request and acknowledge, CTRL.LOAD, the STATUS bits (IDLE, LOADED, CORE_RESET, RESYNC), BIST's hold of the memories and its return from pclk, the TAP's bist_mode and start request, and the registered BIST status, which is 0 until every engine has finished a run and stable after"
 
 # Register handshake data
 [[crossing]]
@@ -66,4 +66,4 @@ reason = "request data is held in pclk from the request until the acknowledge, a
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.rsp_data[*]_reg", "u_core.rsp_err_reg"]
-reason = "read data and error flag are held in clk while the acknowledge is up, and u_apb takes them only when the synchronized acknowledge is seen"
+reason = "read data and error flag are held in clk from the acknowledge until the request falls, through rst_n as well, and u_apb takes them only when the synchronized acknowledge is seen"
