@@ -125,12 +125,13 @@ Tests are named as bench runs (``+test=...``), the Murphi models (``make model``
        ``bist_mode``. If done and the fail bits followed ``bist_mode``, they would be gone by Capture-DR. A status
        load before done also ends the run, with the memories part-written and back on the stream.
      - ``bist_mode`` follows the current instruction (``pcl_top_tap``). The BIST control registers done and the
-       25 fail bits in ``clk`` and clears them only at the next start or ``rst_n`` (``pcl_top_bist``,
-       ``pcl_mbist``), so Capture-DR reads them after ``bist_mode`` has fallen. Done cannot be polled, so the
-       procedure waits the 20,000-cycle limit before loading MBIST_STATUS, and done = 0 calls for a new run.
+       25 fail bits in ``clk`` once all six engines have finished a run, and clears them only when MBIST_RUN is
+       loaded, at the next start or at ``rst_n`` (``pcl_top_bist``), so Capture-DR reads them after ``bist_mode``
+       has fallen. A run ended early stops every engine (``pcl_mbist``) and reads done 0. Done cannot be polled, so
+       the procedure waits the 20,000-cycle limit before loading MBIST_STATUS, and done = 0 calls for a new run.
      - ``+test=bist`` (the status is read and STATUS checked after ``bist_mode`` has fallen, the search for the
-       shortest run loads MBIST_STATUS before done, ``trst_n`` in mid-run leaves done at 0), ``+test=bist_faults``,
-       ``make bist-netlist``
+       shortest run loads MBIST_STATUS before done, ``trst_n`` in mid-run leaves done at 0), ``+test=bist_cancel``,
+       ``+test=bist_faults``, ``make bist-netlist``
    * - R15
      - medium
      - At ``LANES`` = 3 a group that ends early can hold no window for a partition: a group of five windows at a

@@ -285,7 +285,8 @@ Resets
 
 With a slower ``pclk``, hold ``rst_n`` low for five ``pclk`` cycles and five ``clk`` cycles. Each reset may be used
 alone. ``rst_n`` keeps the table contents, and after it the stream discards beats until a frame start. ``presetn``
-clears the APB registers, CTRL.LOAD included, so a stopped stream resumes. ``trst_n`` stops a running BIST.
+clears the APB registers, CTRL.LOAD included, so a stopped stream resumes. ``trst_n`` stops a running BIST, whose
+status then reads 0.
 
 At power-up, assert ``presetn`` no later than ``rst_n`` is released, because ``s_axis_tready`` follows CTRL.LOAD,
 which only ``presetn`` clears (Hippocampus-PCL interface, section Resets). Reset the TAP at power-up as well, with
@@ -305,10 +306,11 @@ sequence is in the interface (section Table access). In short:
    once.
 4. Write CTRL.LOAD = 0.
 
-A TBL_CMD access takes about eight ``pclk`` cycles. One that returns ``pslverr`` wrote nothing. Place the blank and
+A TBL_CMD access takes at most eight ``pclk`` cycles. One that returns ``pslverr`` wrote nothing, and one that returns
+OKAY wrote every copy, even if ``rst_n`` came during it. Place the blank and
 solid keys at their home entries, or their long stretches in real layout will walk chains and cut the throughput. If
-STATUS.RELOAD is 1, memory BIST has run and the tables must be loaded again. Write 1 to that bit when you have done
-so.
+STATUS.RELOAD is 1, memory BIST has started and the tables must be loaded again. Write 1 to that bit when you have
+done so, after MBIST_RUN is no longer current.
 
 
 TAP on the chip's chain

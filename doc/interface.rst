@@ -114,7 +114,7 @@ in ``tck``. The three clocks are asynchronous.
    * - ``tdo_en``
      - out
      - 1
-     - high in Shift-IR and Shift-DR
+     - high in Shift-IR and Shift-DR, changing on the falling edge of ``tck``, as ``tdo`` does
    * - ``scan_en``
      - in
      - 1
@@ -328,23 +328,30 @@ At ``LANES`` = 2 every group is full, because every beat holds 64 pixels. The pa
 per lane.
 
 With no bank conflict, chain or output wait, the block takes one beat every eight cycles, eight windows a cycle. On
-random Manhattan layout with the class and overflow tables a third full, it sustains at least 6.5 windows a cycle.
+random Manhattan layout with the class and overflow tables a third full, it sustains at least 6.5 windows a cycle,
+with the keys drawn from the layout's patterns so that at most half of the lookups other than blank and solid hit,
+and with sensitive windows few and scattered. More hits, or sensitive windows that come together, lower the rate: to
+about 5.7 to 6.2 windows a cycle with the layout's common patterns in the table, and to 6.2 on some layouts with 5%
+of the windows sensitive.
 
 Cycles are counted on ``clk`` edges. A beat is accepted at the edge at which ``s_axis_tvalid`` and ``s_axis_tready``
 are sampled high, and a record becomes valid at the edge after which ``m_axis_tvalid`` first shows it. The latency of a
 window is the number of edges from the acceptance of the beat that holds its pixel to the edge at which its record
-becomes valid, minus its deal slot. It is 12 for a window with no bank conflict, chain, or earlier sensitive window in
-its group, and at most 14 with up to two earlier sensitive windows in its group, provided no record of an earlier group
-still waits for the output. Results leave in window order, so a full ``m_axis`` path, a bank conflict
-or a chain adds to the latency of its own window and of every later window that waits behind it.
+becomes valid, minus its deal slot. It is 12 for a window whose group has no bank conflict and no chain and no
+sensitive window ahead of it. Each record still waiting ahead of it, in its group or an earlier one, adds one cycle, so
+two give 14. The limit of 14 cycles holds for a window with no conflict or chain in its group and at most two records
+waiting ahead of it. A delay of any cause, a full ``m_axis`` path included, passes to every later window for as
+long as beats arrive at the full rate, because the block passes at most one group a cycle, and it drains only in cycles
+in which no group enters.
 
 
 Registers
 ---------
 
-The APB slave has no wait states except on the registers marked core, which are in the ``clk`` domain and take about
-eight ``pclk`` cycles. Unlisted addresses read 0 and ignore writes without an error. ``pslverr`` is given only in the
-cases listed under `Table access`_ and `Resets`_.
+The APB slave has no wait states except on the registers marked core, which are in the ``clk`` domain and take at most
+eight ``pclk`` cycles from the setup phase to ``pready``, with ``clk`` at 941 ps and ``pclk`` at 10 ns. Unlisted
+addresses read 0 and ignore writes without an error. Bits that the table does not list read 0 and ignore writes, and
+TBL_CMD takes bits 1:0 only. ``pslverr`` is given only in the cases listed under `Table access`_ and `Resets`_.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +387,7 @@ cases listed under `Table access`_ and `Resets`_.
    * - 0x030 to 0x03C
      - TBL_RDATA0 to 3
      - RO
-     - entry bits 31:0 to 127:96 from the last read
+     - entry bits 31:0 to 127:96 from the last read that returned OKAY
    * - 0x040
      - UNKNOWN_COUNT
      - RW, core
@@ -406,7 +413,8 @@ STATUS bits, each synchronized into ``pclk``:
      - ``bist_mode`` is set
    * - 2
      - RELOAD
-     - memory BIST has run since the last write of 1 to this bit or ``presetn``; the table contents are lost
+     - memory BIST has started since the last write of 1 to this bit or ``presetn``, so the table contents are lost.
+       From a start until MBIST_RUN is no longer current, the bit stays 1 and a write of 1 has no effect
    * - 3
      - RESYNC
      - the stream waits for a frame start, after ``rst_n`` or BIST
@@ -467,6 +475,9 @@ Ordering where requests meet
      - never meet, for the same reason
    * - a table access during BIST
      - refused with ``pslverr``
+   * - a counter write while windows are counted
+     - a window whose beat was accepted before the write completes counts before or after the clear, a later one after
+       it; reads between clears never go back
    * - BIST against traffic
      - ``bist_mode`` stops the stream as LOAD does; the engines start when the block has drained
    * - ``m_axis_tready`` held low
@@ -486,23 +497,24 @@ Each reset clears only its own domain. The clocks must run during every reset.
      - Effect
    * - ``rst_n``
      - 64 ``clk`` cycles
-     - clears the stream, window former, partitions, collector, counters, BIST engines and the ``clk`` side of the APB
-       handshake; ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_n`` itself, so they are low while ``rst_n``
-       is low and until the reset has been released inside; an APB access to a core register while ``clk`` is in reset returns
-       ``pslverr``; afterwards the stream waits for a frame start
+     - clears the stream, window former, partitions, collector, counters, BIST engines and the BIST result;
+       ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_n`` itself, so they are low while ``rst_n`` is low
+       and until the reset has been released inside; an APB access to a core register while ``clk`` is in reset
+       returns ``pslverr``, except a TBL_CMD write already sent to the tables, which completes and returns OKAY;
+       afterwards the stream waits for a frame start
    * - ``presetn``
      - 4 ``pclk`` cycles
      - clears CTRL, TBL_INDEX, TBL_WDATA and TBL_RDATA and the ``pclk`` side of the handshake; ``pready`` is low while
-       ``presetn`` is low and for two ``pclk`` cycles after; an access started afterwards waits until the ``clk`` side has
-       finished any access that the reset cut short
+       ``presetn`` is low and for the first two rising ``pclk`` edges after ``presetn`` rises; a core-register access
+       started afterwards waits until the ``clk`` side has finished any access that the reset cut short
    * - ``trst_n``
      - 2 ``tck`` cycles
      - puts the TAP in Test-Logic-Reset with IDCODE selected, clears ``test_mode`` and ``bist_mode``, so a running BIST
-       stops and STATUS.RELOAD stays set
+       stops, done reads 0 and STATUS.RELOAD stays set
 
-With ``pclk`` at 100 MHz, the 64 cycles of ``rst_n`` cover five ``pclk`` cycles, in which the ``pclk`` side sees CORE_RESET and withdraws a
-request, and two ``clk`` cycles in which the withdrawn request reaches ``clk`` before the reset is released. The
-minimum of ``presetn`` covers its own two-stage synchronizer.
+With ``pclk`` at 100 MHz, the 64 cycles of ``rst_n`` cover five ``pclk`` cycles, in which the ``pclk`` side sees
+CORE_RESET and refuses a new core access, and three ``clk`` cycles in which a request raised just before is answered in
+``clk`` while the reset still holds. The minimum of ``presetn`` covers its own two-stage synchronizer.
 
 At power-up, assert ``presetn`` no later than ``rst_n`` is released. The stream's ``s_axis_tready`` follows CTRL.LOAD,
 which only ``presetn`` clears, so until then it reflects whatever LOAD held at power-up (unknown in a four-state
@@ -533,7 +545,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - 0011
      - MBIST_RUN
      - bypass; sets ``bist_mode`` while it is the current instruction, and starts BIST each time the TAP enters
-       Run-Test/Idle
+       Run-Test/Idle; loading it clears done and the fail bits
    * - 0100
      - MBIST_STATUS
      - 26 bits, read only: bit 0 done, bits 25:1 fail of macros 0 to 24
@@ -542,7 +554,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 1 bit
 
 Memory BIST runs March C- with a solid and a checkerboard background on all 25 macros at once, at the core clock, and
-finishes within 20,000 cycles. Its fail bits are sticky until the next BIST start or ``rst_n``.
+finishes within 20,000 cycles. MBIST_STATUS shows done and the fail bits of the last run that finished. Loading
+MBIST_RUN, each start and ``rst_n`` clear them, and a run that ends before done leaves them clear.
 
 .. list-table::
    :header-rows: 1

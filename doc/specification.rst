@@ -122,8 +122,11 @@ APB slave and table-load path
 CTRL, STATUS, ID, TBL_INDEX, TBL_WDATA and TBL_RDATA are ``pclk`` registers. TBL_CMD and the two counters are core
 registers, reached through a four-phase request and acknowledge handshake with a two-stage synchronizer each way. The
 ``pclk`` side holds the address, command and write data stable from the request until the acknowledge, so the
-multi-bit values cross without their own synchronizers. The ``clk`` side holds the read data and the error flag stable
-until the request falls.
+multi-bit values cross without their own synchronizers. The ``clk`` side answers every request once and holds the
+acknowledge, the read data and the error flag stable until the request falls. ``rst_n`` does not clear the answer. It
+answers a request itself, with OKAY for a table write that has already gone out to the tables, which complete it in
+reset, and with an error for anything else not yet answered. The ``pclk`` side therefore waits for the answer of every
+raised request and never ends one on CORE_RESET, so a response always says what the ``clk`` side did.
 
 .. list-table::
    :header-rows: 1
@@ -154,12 +157,19 @@ TAP and BIST control
 ~~~~~~~~~~~~~~~~~~~~
 
 The TAP decodes SCAN_MODE into ``test_mode`` and MBIST_RUN into ``bist_mode``, both from registers of its update
-stage in ``tck``. Each entry into Run-Test/Idle under MBIST_RUN toggles a start register, which is synchronized into
-``clk``. ``bist_mode`` is synchronized into ``clk`` and ``pclk`` before it acts. In ``clk`` it drains the stream as
-LOAD does, and when the block is idle the BIST control pulses ``bist_start`` to the four partition engines and starts
-its own two, one for the line buffers and one for the overflow macros. ``done`` rises when all six engines are
-done. The BIST control registers ``done`` and the 25 sticky fail bits in ``clk``, and MBIST_STATUS captures them
-through a synchronizer into ``tck``. They are stable once ``done`` is set.
+stage in ``tck``. A start register is high while the TAP is in Run-Test/Idle under MBIST_RUN, and each of its rises,
+synchronized into ``clk``, starts a run. ``trst_n`` can only lower it, so a TAP reset never reads as a start.
+``bist_mode`` is synchronized into ``clk`` and ``pclk`` before it acts. In ``clk`` it drains the stream as LOAD does.
+When the block is idle, the BIST control raises ``bist_runs``, waits until ``pclk`` has returned it, and then raises
+``bist_own`` and pulses ``bist_start`` to the four partition engines and to its own two, one for the line buffers and
+one for the overflow macros. ``bist_runs`` sets STATUS.RELOAD in ``pclk`` and stays high until ``bist_own`` has fallen
+and ``pclk`` has seen it, so RELOAD is set before the first word is overwritten, and neither a clear nor ``presetn``
+during the run leaves it clear. ``bist_own`` falls when ``bist_mode`` does, and every engine leaves its run at once.
+
+The BIST control drops its result when MBIST_RUN is loaded and at every start, and takes ``done`` and the 25 fail bits
+again only when all six engines have finished a run started after that. A run called off before then, in any way,
+reads as not done with no fail bit. The result is registered in ``clk``, and MBIST_STATUS captures it through a
+synchronizer into ``tck``. It is stable once ``done`` is set.
 
 
 Pipeline and latency
@@ -215,9 +225,12 @@ Every stage is one register. Edges count from the acceptance of the beat, for a 
 
 A window in deal slot k is issued at edge 1 + k and its record is valid at edge 12 + k. The interface subtracts the
 deal slot, so the latency is 12 for all slots. The output register takes one record a cycle, so each record still
-waiting ahead of it adds one cycle. Two such waits give 14, the limit. Note that the waiting records need not be in
-the same group: a group with four sensitive windows delays the first record of the next group by three cycles, to a
-latency of 15. A bank conflict adds at least one cycle and a chain six a hop.
+waiting ahead of it adds one cycle. Two such waits give 14, the limit. The waiting records need not be in the same
+group, so a group with four sensitive windows delays the first record of the next group by three cycles, to a latency
+of 15. A bank conflict adds at least one cycle and a chain six a hop. At most one group passes a cycle, so a delay of
+any cause stays in every later window while beats arrive at the full rate, and it drains only in cycles in which no
+group enters. The limit therefore holds in the reach that the interface states (Hippocampus-PCL interface, section
+Throughput, dealing and latency).
 
 The read-ahead and the single-cycle bank grant are what make 12. Without either, a window with two output waits would
 take 15.
@@ -472,8 +485,10 @@ the least that the hold allows, as derived under `Stall`_.
 Output
 ~~~~~~
 
-The output sends one record a cycle. At 6.5 windows a cycle, fewer than one window in 6.5 (15%) may be sensitive on
-average. Denser stretches slow the stream through ``res_ready`` and ``win_ready``, with no loss.
+The output sends one record a cycle, so at 6.5 windows a cycle no more than one window in 6.5 (15%) can be sensitive
+on average. Records that come together cost the rate much sooner, because a sensitive pattern repeats along an edge.
+On some layouts 5% of the windows sensitive already hold it to 6.2 windows a cycle. Denser stretches slow the stream
+through ``res_ready`` and ``win_ready``, with no loss.
 
 
 Table access
@@ -559,7 +574,9 @@ derates are 5% early and late.
 
 ``test_mode`` and ``bist_mode`` are driven by registers of the TAP instruction decode, and the SDC sets their case
 analysis on the outputs of those registers. In ``bist`` the case analysis of ``bist_mode`` is set on the output of its
-``clk`` synchronizer, which is the pin that switches the memories. ``scan_en`` is a top port.
+``clk`` synchronizer, which stops the stream and refuses table access. The memories are switched by the BIST
+control's own register behind it (``bist_own``), which no case analysis fixes, so ``func`` and ``bist`` both time the
+memory multiplexer paths. ``scan_en`` is a top port.
 
 Scan capture and shift across ``clk`` and ``pclk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,9 +743,10 @@ synchronized ``rst_n`` as a data input and registers it again. The minimum lengt
    * - ``rst_n``
      - 64 ``clk``
      - 2 synchronizer stages and the CORE_RESET register (3 ``clk``), then 5 ``pclk`` cycles (53.1 ``clk``) in which
-       the ``pclk`` side sees CORE_RESET and withdraws a pending request (one cycle of phase, two synchronizer
-       stages, one to end the access with ``pslverr``, one spare), then 2 ``clk`` cycles for the withdrawn request to
-       reach ``clk``. 3 + 53.1 + 2 = 58.1, so 64 leaves 5 cycles.
+       the ``pclk`` side sees CORE_RESET and refuses a new core access (one cycle of phase, two synchronizer stages,
+       one to end the access with ``pslverr``, one spare), then 3 ``clk`` cycles in which a request raised just before
+       is synchronized and answered in ``clk`` while the reset still holds. 3 + 53.1 + 3 = 59.1, so 64 leaves 4.9
+       cycles. A request raised earlier is answered in ``clk`` whatever the reset's length.
    * - ``presetn``
      - 4 ``pclk``
      - one cycle of phase, two synchronizer stages and one edge to clear the registers
@@ -744,13 +762,15 @@ synchronized reset.
 Each reset alone does the following.
 
 ``rst_n``
-  Clears the stream, window former, partitions, collector, counters, BIST engines and fail bits, and the ``clk`` side
-  of the handshake. The tables keep their contents, and the recent-key caches are cleared. ``s_axis_tready`` and
+  Clears the stream, window former, partitions, collector, counters, BIST engines and BIST result. The ``clk`` side of
+  the handshake answers a raised request, as described under `APB slave and table-load path`_. The tables keep their
+  contents, and the recent-key caches are cleared. ``s_axis_tready`` and
   ``m_axis_tvalid`` must be low from the first edge that samples ``rst_n`` low, which is two edges before the
   synchronized reset acts, so both are also gated by ``rst_n`` itself after their output registers. The raw pin
   enters no register there, so its assertion cannot leave one metastable. These two paths are asynchronous, and the
-  SDC bounds them to a period with that reason. An APB access to a core register
-  ends with ``pslverr`` while CORE_RESET is set. Afterwards the stream waits for a frame start.
+  SDC bounds them to a period with that reason. An APB access to a core register ends with ``pslverr`` while the
+  ``clk`` domain is in reset, except a table write already sent to the tables, which ends OKAY. Afterwards the stream
+  waits for a frame start.
 
 ``presetn``
   Clears CTRL, TBL_INDEX, TBL_WDATA, TBL_RDATA and the ``pclk`` side of the handshake. Clearing LOAD lets the stream
@@ -758,12 +778,13 @@ Each reset alone does the following.
   to 0.
 
 ``trst_n``
-  Puts the TAP in Test-Logic-Reset with IDCODE and clears ``test_mode`` and ``bist_mode``. A running BIST stops, and
-  STATUS.RELOAD stays set.
+  Puts the TAP in Test-Logic-Reset with IDCODE and clears ``test_mode`` and ``bist_mode``. A running BIST stops, done
+  reads 0, and STATUS.RELOAD stays set.
 
-No port accepts a transfer in reset. ``s_axis_tready`` and ``m_axis_tvalid`` are low, core APB accesses are refused
-with ``pslverr``, ``pready`` is low during ``presetn`` and two cycles after, and the partitions' ``win_ready``,
-``res_valid`` and ``ovf_req_valid`` and the top's ``ovf_req_ready`` and ``ovf_rsp_valid`` are low.
+No port accepts a transfer in reset. ``s_axis_tready`` and ``m_axis_tvalid`` are low, core APB accesses not yet
+taken in ``clk`` are refused with ``pslverr``, ``pready`` is low during ``presetn`` and at the first two rising edges
+after, and the partitions' ``win_ready``, ``res_valid`` and ``ovf_req_valid`` and the top's ``ovf_req_ready`` and
+``ovf_rsp_valid`` are low.
 
 
 Memory BIST and resynchronization

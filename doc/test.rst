@@ -17,7 +17,7 @@ interface does not list select BYPASS, 0000 included. The TAP has no boundary-sc
 SAMPLE/PRELOAD are not implemented.
 
 Every data register shifts in the same way as the instruction register, least significant bit first on ``tdo``.
-``tdo`` changes on the falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR.
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,8 @@ Every data register shifts in the same way as the instruction register, least si
      - BYPASS, SCAN_MODE, MBIST_RUN and every unlisted code
      - 0
 
-The 52 flip-flops of the TAP are not in the scan chains, because they hold ``test_mode`` during scan.
+None of the TAP's 101 flip-flops is in the scan chains. They are the 49 on ``trst_n``, which hold ``test_mode`` during
+scan, and the 52 of its two-stage status synchronizer.
 
 
 Memory BIST
@@ -125,23 +126,25 @@ MBIST_STATUS and ``bist_mode``
 
 ``bist_mode`` is high exactly while MBIST_RUN is the current instruction. Loading MBIST_STATUS therefore ends BIST
 mode before the status can be captured, and the result is kept for that reason. The BIST control registers done and
-the 25 fail bits in ``clk``, and only the next BIST start or ``rst_n`` clears them, so Capture-DR under MBIST_STATUS
-reads them after ``bist_mode`` has fallen. They pass a two-stage synchronizer into ``tck`` and are stable once done
-is set.
+the 25 fail bits in ``clk`` once all six engines have finished a run, so Capture-DR under MBIST_STATUS reads them
+after ``bist_mode`` has fallen. They pass a two-stage synchronizer into ``tck`` and are stable once done is set.
 
 Done cannot be polled without ending the run, which is why step 3 waits for the full limit. Note the following:
 
-- Loading any other instruction, Test-Logic-Reset or ``trst_n`` before done ends the run at once. The memories go
-  back to the stream part-way through the test, the tables are lost already, and the status means nothing until a
-  full run. After ``trst_n`` in mid-run, done reads 0.
-- Every entry into Run-Test/Idle while MBIST_RUN is current starts BIST again and clears done and the fail bits.
-  That includes Update-DR followed by Run-Test/Idle. The TAPs of a chain share ``tms``, so no data-register scan
-  of the chain may end in Run-Test/Idle while this block runs BIST.
+- Loading MBIST_RUN clears done and the fail bits, and so does every entry into Run-Test/Idle while MBIST_RUN is
+  current, which starts BIST again. That includes Update-DR followed by Run-Test/Idle. The TAPs of a chain share
+  ``tms``, so no data-register scan of the chain may end in Run-Test/Idle while this block runs BIST.
+- Loading any other instruction, Test-Logic-Reset or ``trst_n`` before done ends the run at once, and so does any of
+  them while the block still drains. Every engine stops, the memories go back to the stream part-way through the
+  test, and the tables are lost already. MBIST_STATUS then reads 0, done and every fail bit, until a full run.
 - ``rst_n`` clears the result and stops the engines.
 
-The bench covers these rules in ``+test=bist``. It reads done and the fail bits after ``bist_mode`` has fallen, and
-checks STATUS then (BIST clear, RELOAD and RESYNC set). Its search for the shortest run loads MBIST_STATUS before
-done as well and then starts again, and a ``trst_n`` in mid-run must leave done at 0.
+The bench covers these rules in ``+test=bist`` and ``+test=bist_cancel``. ``+test=bist`` reads done and the fail bits
+after ``bist_mode`` has fallen and checks STATUS then (BIST clear, RELOAD and RESYNC set). Its search for the
+shortest run loads MBIST_STATUS before done as well and then starts again, and a ``trst_n`` in mid-run must leave
+done at 0. ``+test=bist_cancel`` ends runs by ``trst_n`` just after the entry into Run-Test/Idle, while the block
+drains and in mid-run, by Test-Logic-Reset and by another instruction, and checks that MBIST_STATUS reads 0 even
+after traffic and table access, and that a full run afterwards passes.
 
 Reading the result
 ~~~~~~~~~~~~~~~~~~
@@ -173,7 +176,8 @@ BIST overwrites every macro. After a full run each one holds the checkerboard ba
 ``0xAAAA...`` at even addresses and ``0x5555...`` at odd ones. Read as table entries, every odd word has its valid
 bit clear and its chain flag set, with a pointer to overflow entry 170, which is itself such a word. A lookup whose
 home entry is odd would walk 16 hops and end hop-limited, so the tables must be loaded again before traffic resumes.
-The start of BIST sets STATUS.RELOAD to ask for that, and writing 1 to it clears it.
+BIST sets STATUS.RELOAD before it overwrites the first word and holds it while MBIST_RUN is current. Write 1 to it
+once the tables are loaded again.
 
 The line buffers hold the backgrounds where the seven rows above the current row used to be. The start of BIST also
 sets STATUS.RESYNC, and the stream discards beats until a frame start, as it does after ``rst_n``. The frame start

@@ -36,8 +36,8 @@ items are listed at the end.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Sustained throughput, random Manhattan layout, table a third full | at least 6.5 windows a cycle | 6.615, the least of nine seeds (seed 1103; the others 6.731 to 7.477) | bench run `test=workload`, sign-off bench at both levels, [runs/bench_3.rst](runs/bench_3.rst), bench at commit bbeb0a5; the release's sign-off bench runs (build of commit b8cbd30) read the same |
-| Latency, no conflict or chain, up to two earlier sensitive windows | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Sustained throughput, random Manhattan layout, table a third full, keys drawn from the layout's patterns so that at most half of the lookups other than blank and solid hit, sensitive windows few and scattered (more hits, or sensitive windows that come together, lower the rate to about 5.7 to 6.2) | at least 6.5 windows a cycle | 6.615, the least of nine seeds (seed 1103; the others 6.731 to 7.477) | bench run `test=workload`, sign-off bench at both levels, [runs/bench_3.rst](runs/bench_3.rst), bench at commit bbeb0a5; the release's sign-off bench runs (build of commit b8cbd30) read the same |
+| Latency, no conflict or chain in the window's group and at most two records waiting ahead of it (a delay passes to later windows while beats arrive at the full rate) | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +3.8 ps at SS in func and bist (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`), hold +8.4 ps at FF in every mode | eleventh routing, sign-off, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read +17.1 and +10.3 ps |
