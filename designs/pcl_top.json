@@ -85,7 +85,9 @@
       "+test=idle",
       "+test=resets",
       "+test=bist_faults +mem_fault=u_macro +mem_fault_word=44 +mem_fault_bit=40 +mem_fault_value=0 +fail_mask=1ffffff",
-      "+test=bist_faults +mem_fault=u_bank.u_macro +mem_fault_kind=destructive +mem_fault_word=131 +mem_fault_bit=77 +fail_mask=180ffff"
+      "+test=bist_faults +mem_fault=u_bank.u_macro +mem_fault_kind=destructive +mem_fault_word=131 +mem_fault_bit=77 +fail_mask=180ffff",
+      "+test=handshake",
+      "+test=bist_cancel"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,6 +40,12 @@ package pcl_tb_pkg;
   localparam int MBIST_STATUS_BITS = 26;
   localparam int MACROS = 25;
 
+  // Home index masks, bit 0 first
+  localparam logic [63:0] HOME_MASKS [10] = '{
+    64'h370a0745847ae8af, 64'h851cd0e77a3806d6, 64'h26efe80b8ba901b9, 64'hd862699e18758a1d, 64'h9b05b220fd7c52ab,
+    64'hb2c809253b1c7ee9, 64'hd730e1a517e329cd, 64'h195cbe97cd5ce40e, 64'heee884502ce5ec62, 64'hbbaf335a1e22649c
+  };
+
   // Record and latency rules
   localparam int BASE_LATENCY = 12;
   localparam int LATENCY_LIMIT = 14;

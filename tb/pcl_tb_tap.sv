@@ -125,6 +125,16 @@ module pcl_tb_tap (
     end
   endtask
 
+  // Load an instruction, enter Run-Test/Idle and return the given time after the entry edge. Wait for the state to
+  // follow that edge first, so that a delay of 0 acts after the edge has been taken, not in a race with it.
+  task automatic shift_ir_hold(input logic [3:0] instruction, input realtime delay);
+    shift_ir(instruction, 1'b1);
+    wait (state == RUN_TEST_IDLE);
+    if (delay > 0) begin
+      #(delay);
+    end
+  endtask
+
   // Shift a data register of up to 64 bits from Run-Test/Idle or an update state
   task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out, input bit end_in_idle);
     logic unused;

@@ -619,6 +619,15 @@ module pcl_top_tb;
     u_apb.read_check(A_STATUS, expected, mask, {"STATUS ", what});
   endtask
 
+  // Read STATUS once and compare the masked bits
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) !== (expected & mask)) begin
+      fail($sformatf("STATUS %s reads %02h, expected %02h (mask %02h)", what, status, expected, mask));
+    end
+  endtask
+
   // Poll STATUS until the masked bits match
   task automatic poll_status(input int bit_number, input logic value, input int tries, input string what);
     logic [31:0] status;
@@ -858,6 +867,42 @@ module pcl_top_tb;
   function automatic int tck_for(input int clk_cycles);
     return int'(real'(clk_cycles) * period_ns / 20.0) + 1;
   endfunction
+
+  // Run BIST to the limit and expect done with no fail bit
+  task automatic complete_bist(input string what);
+    bit done;
+    logic [24:0] fails;
+    int clk_cycles;
+    bist_pass(tck_for(BIST_LIMIT), done, fails, clk_cycles);
+    check_bist_done(done, fails, what);
+  endtask
+
+  function automatic void check_bist_done(input bit done, input logic [24:0] fails, input string what);
+    if (!done || fails !== 25'h0) begin
+      fail($sformatf("MBIST_STATUS %s: done %0d, fail bits %07h; expected done 1 and no fail bit", what, done, fails));
+    end
+  endfunction
+
+  // Load MBIST_STATUS, shift it out and compare all 26 bits
+  task automatic check_mbist_status(input logic [25:0] expected, input string what);
+    logic [63:0] value;
+    u_tap.shift_ir(IR_MBIST_STATUS, 1'b0);
+    u_tap.shift_dr(MBIST_STATUS_BITS, 64'h0, value, 1'b1);
+    if (value[25:0] !== expected) begin
+      fail($sformatf("MBIST_STATUS %s reads %07h, expected %07h", what, value[25:0], expected));
+    end
+  endtask
+
+  // Hold trst_n low from now for two whole tck cycles, then tms 1, 0 to Run-Test/Idle
+  task automatic trst_n_to_idle();
+    logic unused;
+    trst_n = 1'b0;
+    repeat (RST_TCK_CYCLES) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    u_tap.tms = 1'b1;
+    u_tap.step(1'b0, 1'b0, unused);
+  endtask
 
   // Tests
 
@@ -1625,6 +1670,468 @@ module pcl_top_tb;
     run_case("resets", 0, 1'b0);
   endtask
 
+  // Generated frames
+
+  localparam logic [63:0] STRIPES = 64'h5555_5555_5555_5555;
+  localparam logic [15:0] STRIPE_CLASS = 16'h0c35;
+  localparam logic [3:0] STRIPE_SENS = 4'd6;
+
+  int frame_row_beats;
+
+  // Fill the raster with one frame of rows of equal beats, and expect no record
+  task automatic make_frame(input string name, input int rows, input int row_beats, input logic [63:0] data);
+    case_name = name;
+    frame_row_beats = row_beats;
+    beats = rows * row_beats;
+    records = 0;
+    for (int b = 0; b < beats; b++) begin
+      raster[b] = '0;
+      raster[b][63:0] = data;
+      raster[b][64] = b % row_beats == row_beats - 1;
+      raster[b][65] = b == 0;
+    end
+  endtask
+
+  // Beat b of row y of the frame, 0 outside it
+  function automatic logic [63:0] frame_beat(input int y, input int b);
+    if (y < 0 || b < 0 || b >= frame_row_beats || (y + 1) * frame_row_beats > beats) begin
+      return 64'h0;
+    end
+    return raster[y * frame_row_beats + b][63:0];
+  endfunction
+
+  // Window bit 8r + c is pixel (x - 7 + c, y - 7 + r)
+  function automatic logic [63:0] frame_window(input int x, input int y);
+    logic [127:0] pair;
+    logic [63:0] window;
+    for (int r = 0; r < 8; r++) begin
+      pair = {frame_beat(y - 7 + r, x / 64), frame_beat(y - 7 + r, x / 64 - 1)};
+      window[8 * r +: 8] = 8'(pair >> (57 + x % 64));
+    end
+    return window;
+  endfunction
+
+  // Form the images by word operations. Loops over the 64 bits would be unrolled at every call and slow the build
+  // several times over.
+  function automatic logic [63:0] transpose(input logic [63:0] value);
+    logic [63:0] swap;
+    swap = (value ^ (value >> 7)) & 64'h00aa_00aa_00aa_00aa;
+    value = value ^ swap ^ (swap << 7);
+    swap = (value ^ (value >> 14)) & 64'h0000_cccc_0000_cccc;
+    value = value ^ swap ^ (swap << 14);
+    swap = (value ^ (value >> 28)) & 64'h0000_0000_f0f0_f0f0;
+    value = value ^ swap ^ (swap << 28);
+    return value;
+  endfunction
+
+  function automatic logic [63:0] mirror_columns(input logic [63:0] value);
+    value = ((value >> 1) & 64'h5555_5555_5555_5555) | ((value & 64'h5555_5555_5555_5555) << 1);
+    value = ((value >> 2) & 64'h3333_3333_3333_3333) | ((value & 64'h3333_3333_3333_3333) << 2);
+    value = ((value >> 4) & 64'h0f0f_0f0f_0f0f_0f0f) | ((value & 64'h0f0f_0f0f_0f0f_0f0f) << 4);
+    return value;
+  endfunction
+
+  function automatic logic [63:0] mirror_rows(input logic [63:0] value);
+    return {<<8{value}};
+  endfunction
+
+  // Least of the eight images, and the lowest orientation code that gives it
+  function automatic void canonical(input logic [63:0] window, output logic [63:0] key, output logic [2:0] orient);
+    logic [63:0] images [8];
+    images[0] = window;
+    images[4] = mirror_columns(window);
+    images[6] = mirror_rows(window);
+    images[2] = mirror_rows(images[4]);
+    images[5] = transpose(window);
+    images[1] = transpose(images[6]);
+    images[3] = transpose(images[4]);
+    images[7] = transpose(images[2]);
+    key = images[0];
+    orient = 3'd0;
+    for (int code = 1; code < 8; code++) begin
+      if (images[code] < key) begin
+        key = images[code];
+        orient = 3'(code);
+      end
+    end
+  endfunction
+
+  function automatic logic [9:0] home_index(input logic [63:0] key);
+    logic [9:0] home;
+    for (int i = 0; i < 10; i++) begin
+      home[i] = ^(key & HOME_MASKS[i]);
+    end
+    return home;
+  endfunction
+
+  // A frame of 40 rows of 2 beats of vertical stripes whose full window is sensitive, so records leave at one a
+  // cycle and the stream backs up. The homes of the partial windows' keys are written empty, so that no lookup
+  // walks the chains that BIST leaves in the tables.
+  task automatic load_stripes();
+    logic [63:0] stripe_key;
+    logic [63:0] key;
+    logic [2:0] orient;
+    logic [9:0] stripe_home;
+    logic [9:0] home;
+    bit empty_home [CLASS_ENTRIES];
+    bit error;
+    int empties;
+    make_frame("stripes", 40, 2, STRIPES);
+    canonical(frame_window(7, 7), stripe_key, orient);
+    stripe_home = home_index(stripe_key);
+    foreach (empty_home[i]) empty_home[i] = 1'b0;
+
+    // Expected records in window order
+    for (int y = 0; y < beats / frame_row_beats; y++) begin
+      for (int x = 0; x < 64 * frame_row_beats; x++) begin
+        canonical(frame_window(x, y), key, orient);
+        home = home_index(key);
+        if (key == stripe_key) begin
+          expect_record[records] = '0;
+          expect_record[records][11:0] = 12'(x);
+          expect_record[records][31:16] = 16'(y);
+          expect_record[records][47:32] = STRIPE_CLASS;
+          expect_record[records][51:48] = STRIPE_SENS;
+          expect_record[records][54:52] = orient;
+          expect_record[records][66:56] = 11'(stripe_home);
+          expect_info[records] = 32'(y * frame_row_beats + x / 64);
+          records++;
+        end else if (home != stripe_home) begin
+          empty_home[home] = 1'b1;
+        end
+      end
+    end
+
+    // Table
+    set_load(1'b1);
+    table_write(int'(stripe_home), {1'b1, 43'h0, STRIPE_SENS, STRIPE_CLASS, stripe_key}, error);
+    if (error) fail($sformatf("table write of the stripe key at entry %0d returned pslverr", stripe_home));
+    empties = 0;
+    foreach (empty_home[i]) begin
+      if (empty_home[i]) begin
+        table_write(i, 128'h0, error);
+        if (error) fail($sformatf("table write of empty entry %0d returned pslverr", i));
+        empties++;
+      end
+    end
+    u_apb.write(A_STATUS, 32'h4);
+    set_load(1'b0);
+    $display("%t stripes: key %016h at entry %0d, %0d records, %0d empty homes", $realtime, stripe_key, stripe_home,
+             records, empties);
+  endtask
+
+  // Blank key at its home with sensitivity 0, then RELOAD cleared
+  task automatic load_blank_table();
+    bit error;
+    set_load(1'b1);
+    table_write(0, {1'b1, 127'h0}, error);
+    if (error) fail("table write of the blank key at entry 0 returned pslverr");
+    u_apb.write(A_STATUS, 32'h4);
+    set_load(1'b0);
+  endtask
+
+  // Start a core write and hold rst_n low for its minimum length, from a number of falling clk edges after the pclk
+  // edge of the setup phase
+  task automatic cut_core_write(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                output bit error, output bit aborted);
+    logic [31:0] unused;
+    bit access_error;
+    bit access_aborted;
+    fork
+      u_apb.access(1'b1, address, data, unused, access_error, access_aborted);
+      begin
+        do @(posedge pclk); while (!(psel === 1'b1 && penable === 1'b0));
+        repeat (offset) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (RST_CLK_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    error = access_error;
+    aborted = access_aborted;
+  endtask
+
+  // Handshake
+
+  int write_cut_offsets [8] = '{10, 17, 23, 26, 29, 32, 35, 38};
+  int refused_cut_offsets [10] = '{5, 21, 29, 33, 37, 41, 45, 49, 63, 79};
+
+  // RELOAD across rst_n and BIST, and TBL_CMD writes cut by rst_n
+  task automatic test_handshake();
+    reload_after_rst_n();
+    reload_during_bist(1'b1, 1500);
+    reload_during_bist(1'b0, 2500);
+    table_write_cut();
+    refused_command_cut();
+  endtask
+
+  // rst_n after one BIST run leaves RELOAD clear
+  task automatic reload_after_rst_n();
+    $display("%t handshake: rst_n after one BIST run", $realtime);
+    complete_bist("from reset");
+    u_apb.write(A_STATUS, 32'h4);
+    wait_pclk(4);
+    expect_status(32'h3f, 32'h09, "after writing 1 to RELOAD");
+    pulse_rst_n(RST_CLK_CYCLES);
+    poll_status(S_CORE_RESET, 1'b0, 20, "CORE_RESET after rst_n");
+    expect_status(32'h3f, 32'h09, "after rst_n (RELOAD clear)");
+  endtask
+
+  // presetn or a write of 1 to RELOAD in mid-run
+  task automatic reload_during_bist(input bit by_presetn, input int offset);
+    bit done;
+    logic [24:0] fails;
+    int clk_cycles;
+    realtime entry;
+    string what;
+    what = by_presetn ? "presetn" : "RELOAD cleared";
+    load_blank_table();
+    $display("%t handshake: %s %0d cycles into BIST", $realtime, what, offset);
+    entry = u_tap.idle_entry_time;
+    fork
+      bist_pass(tck_for(BIST_LIMIT), done, fails, clk_cycles);
+      begin
+        wait (u_tap.idle_entry_time != entry);
+        repeat (offset) @(posedge clk);
+        if (by_presetn) begin
+          pulse_presetn(RST_PCLK_CYCLES);
+        end else begin
+          u_apb.write(A_STATUS, 32'h4);
+        end
+      end
+    join
+    check_bist_done(done, fails, {"after ", what, " in mid-run"});
+    wait_pclk(8);
+    expect_status(32'h06, 32'h04, $sformatf("after BIST with %s %0d cycles in (RELOAD set, BIST clear)", what, offset));
+  endtask
+
+  // Name each copy new, old or other
+  function automatic string copy_text(input logic [3:0] new_copies, input logic [3:0] old_copies);
+    string text;
+    text = "";
+    for (int copy = 0; copy < 4; copy++) begin
+      if (copy > 0) text = {text, " "};
+      if (new_copies[copy]) text = {text, "new"};
+      else if (old_copies[copy]) text = {text, "old"};
+      else text = {text, "other"};
+    end
+    return text;
+  endfunction
+
+  // A TBL_CMD write cut by rst_n ends OKAY with the new entry in every copy, or pslverr with the old one
+  task automatic table_write_cut();
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] data;
+    logic [3:0] new_copies;
+    logic [3:0] old_copies;
+    bit error;
+    bit aborted;
+    bit read_error;
+    int entry;
+    int offset;
+    string outcome;
+    set_load(1'b1);
+    foreach (write_cut_offsets[i]) begin
+      offset = write_cut_offsets[i];
+      entry = 64 + 97 * i;
+      old_value = {4{32'h1111_1111 * (i + 1)}};
+      new_value = ~old_value;
+      table_write(entry, old_value, error);
+      if (error) fail($sformatf("table write of entry %0d returned pslverr", entry));
+      put_wdata(new_value);
+      u_apb.write(A_TBL_INDEX, 32'(entry));
+      cut_core_write(A_TBL_CMD, CMD_WRITE, offset, error, aborted);
+      poll_status(S_CORE_RESET, 1'b0, 20, "CORE_RESET after rst_n");
+      set_load(1'b1);
+      for (int copy = 0; copy < 4; copy++) begin
+        table_read(entry, copy, data, read_error);
+        new_copies[copy] = !read_error && data === new_value;
+        old_copies[copy] = !read_error && data === old_value;
+      end
+      outcome = aborted ? "no response" : error ? "pslverr" : "OKAY";
+      $display("%t handshake: table write cut by rst_n at cycle %0d: %s, copies %s", $realtime, offset, outcome,
+               copy_text(new_copies, old_copies));
+      if (aborted) begin
+        fail($sformatf("table write of entry %0d cut by rst_n at cycle %0d got no response", entry, offset));
+      end else if (!error && new_copies != 4'hf) begin
+        fail($sformatf("table write of entry %0d cut by rst_n at cycle %0d ended OKAY with copies %s; expected new in all four",
+                       entry, offset, copy_text(new_copies, old_copies)));
+      end else if (error && old_copies != 4'hf) begin
+        fail($sformatf("table write of entry %0d cut by rst_n at cycle %0d ended with pslverr and copies %s; expected old in all four",
+                       entry, offset, copy_text(new_copies, old_copies)));
+      end
+    end
+    set_load(1'b0);
+  endtask
+
+  // A TBL_CMD refused for CTRL.LOAD = 0 and cut by rst_n ends with pslverr and changes neither TBL_RDATA nor the table
+  task automatic refused_command_cut();
+    localparam int PRIMED_ENTRY = 200;
+    localparam int TARGET_ENTRY = 300;
+    localparam logic [127:0] PRIMED_VALUE = {4{32'h5555_5555}};
+    localparam logic [127:0] TARGET_VALUE = 128'h3c3c_0f0f_1e1e_8787_c3c3_f0f0_e1e1_7878;
+    localparam logic [127:0] NEW_VALUE = 128'ha0a0_5f5f_0a0a_f5f5_6969_9696_a5a5_5a5a;
+    logic [127:0] data;
+    logic [31:0] command;
+    logic [31:0] count;
+    bit error;
+    bit aborted;
+    bit read_error;
+    int offset;
+    string name;
+    string outcome;
+    set_load(1'b1);
+    table_write(PRIMED_ENTRY, PRIMED_VALUE, error);
+    if (error) fail($sformatf("table write of entry %0d returned pslverr", PRIMED_ENTRY));
+    table_write(TARGET_ENTRY, TARGET_VALUE, error);
+    if (error) fail($sformatf("table write of entry %0d returned pslverr", TARGET_ENTRY));
+    foreach (refused_cut_offsets[i]) begin
+      offset = refused_cut_offsets[i];
+      command = i % 2 == 0 ? CMD_WRITE : CMD_READ;
+      name = command == CMD_WRITE ? "write" : "read";
+
+      // Known TBL_RDATA, then LOAD off
+      set_load(1'b1);
+      table_read(PRIMED_ENTRY, i % 4, data, read_error);
+      if (read_error || data !== PRIMED_VALUE) begin
+        fail($sformatf("entry %0d reads %032h%s, written %032h", PRIMED_ENTRY, data, read_error ? " with pslverr" : "",
+                       PRIMED_VALUE));
+      end
+      set_load(1'b0);
+      u_apb.read(A_UNKNOWN, count);
+
+      // Refused command cut by rst_n
+      put_wdata(NEW_VALUE);
+      u_apb.write(A_TBL_INDEX, 32'(TARGET_ENTRY));
+      cut_core_write(A_TBL_CMD, command, offset, error, aborted);
+      poll_status(S_CORE_RESET, 1'b0, 20, "CORE_RESET after rst_n");
+      for (int w = 0; w < 4; w++) begin
+        u_apb.read(A_TBL_RDATA0 + 12'(4 * w), data[32 * w +: 32]);
+      end
+      outcome = aborted ? "no response" : error ? "pslverr" : "OKAY";
+      $display("%t handshake: refused table %s cut by rst_n at cycle %0d: %s", $realtime, name, offset, outcome);
+      if (aborted) begin
+        fail($sformatf("refused table %s cut by rst_n at cycle %0d got no response", name, offset));
+      end else if (!error) begin
+        fail($sformatf("refused table %s cut by rst_n at cycle %0d ended OKAY; expected pslverr", name, offset));
+      end
+      if (data !== PRIMED_VALUE) begin
+        fail($sformatf("TBL_RDATA after a refused table %s cut by rst_n at cycle %0d reads %032h, expected %032h",
+                       name, offset, data, PRIMED_VALUE));
+      end
+
+      // Nothing written
+      if (command == CMD_WRITE) begin
+        set_load(1'b1);
+        for (int copy = 0; copy < 4; copy++) begin
+          table_read(TARGET_ENTRY, copy, data, read_error);
+          if (read_error || data !== TARGET_VALUE) begin
+            fail($sformatf("entry %0d copy %0d reads %032h%s after a refused write cut by rst_n at cycle %0d, expected %032h",
+                           TARGET_ENTRY, copy, data, read_error ? " with pslverr" : "", offset, TARGET_VALUE));
+          end
+        end
+      end
+    end
+    set_load(1'b0);
+  endtask
+
+  // BIST called off
+
+  int start_cut_delays_ps [5] = '{0, 400, 800, 1200, 2000};
+
+  // Starts called off by trst_n at once, in the drain and in mid-run, then a full run
+  task automatic test_bist_cancel();
+    foreach (start_cut_delays_ps[i]) begin
+      complete_bist($sformatf("before trst_n %0d ps after a start", start_cut_delays_ps[i]));
+      bist_cut_at_start(start_cut_delays_ps[i]);
+    end
+    bist_cut_in_drain();
+    bist_cut_running(0, 800);
+    bist_cut_running(1, 2000);
+    bist_cut_running(2, 3200);
+
+    // A full run afterwards
+    $display("%t bist_cancel: full run", $realtime);
+    u_apb.write(A_STATUS, 32'h4);
+    complete_bist("after the runs called off");
+    wait_pclk(8);
+    expect_status(32'h06, 32'h04, "after a full run (RELOAD set, BIST clear)");
+  endtask
+
+  // Done of the earlier run is cleared by the start even when trst_n follows the entry edge at once
+  task automatic bist_cut_at_start(input int delay_ps);
+    $display("%t bist_cancel: trst_n %0d ps after the start", $realtime, delay_ps);
+    u_tap.shift_ir_hold(IR_MBIST_RUN, real'(delay_ps) / 1000.0);
+    trst_n_to_idle();
+    check_mbist_status(26'h0, $sformatf("after trst_n %0d ps after the start", delay_ps));
+  endtask
+
+  // A start while the block drains, called off before the engines could start
+  task automatic bist_cut_in_drain();
+    int drained_beats;
+    int in_flight;
+    int left;
+    int prefix;
+    complete_bist("before the stripes frame");
+    load_stripes();
+    sink_mode = 0;
+    source_mode = 0;
+    expect_records(records, 0);
+    fork
+      send_beats(0, beats);
+      begin
+        wait (sb_index >= 100);
+        u_tap.shift_ir(IR_MBIST_RUN, 1'b1);
+        stream_stopped_by = "BIST";
+        drained_beats = source_sent;
+        in_flight = records_before(drained_beats) - sb_index;
+        @(negedge tck);
+        left = records_before(drained_beats) - sb_index;
+        stream_stopped_by = "";
+        trst_n_to_idle();
+      end
+    join
+    wait_idle("bist_cancel: IDLE after the stripes frame");
+    prefix = records_before(drained_beats);
+    $display("%t bist_cancel: start with %0d records in flight, trst_n with %0d; %0d of %0d records", $realtime,
+             in_flight, left, sb_index, records);
+    if (left <= 0) fail("bench: the block drained before trst_n, so the start was not called off in the drain");
+    if (sb_index != prefix && sb_index != records) begin
+      fail($sformatf("stripes: %0d records, expected %0d (up to the held beat) or %0d", sb_index, prefix, records));
+    end
+    sb_active = 1'b0;
+    check_mbist_status(26'h0, "after trst_n called off a start in the drain");
+  endtask
+
+  string cancel_names [3] = '{"trst_n", "BYPASS", "Test-Logic-Reset"};
+
+  // A run ended by trst_n, another instruction or Test-Logic-Reset leaves the memories to the stream
+  task automatic bist_cut_running(input int how, input int offset);
+    $display("%t bist_cancel: %s %0d cycles into BIST, then a blank frame", $realtime, cancel_names[how], offset);
+    u_tap.shift_ir(IR_MBIST_RUN, 1'b1);
+    repeat (offset) @(posedge clk);
+    case (how)
+      0: trst_n_to_idle();
+      1: u_tap.shift_ir(IR_BYPASS, 1'b1);
+      default: u_tap.reset_by_tms();
+    endcase
+
+    // Blank frame of 128 rows of 4 beats, found at entry 0 with sensitivity 0
+    load_blank_table();
+    make_frame("blank", 128, 4, 64'h0);
+    sink_mode = 0;
+    source_mode = 0;
+    clear_counters();
+    expect_records(0, 0);
+    send_beats(0, beats);
+    wait_idle("bist_cancel: IDLE after the blank frame");
+    repeat (9000) @(posedge clk);
+    check_counters(0, 0, "after the blank frame");
+    sb_active = 1'b0;
+    check_mbist_status(26'h0, $sformatf("after BIST ended by %s and a blank frame", cancel_names[how]));
+  endtask
+
   // Main
 
   initial begin
@@ -1720,6 +2227,8 @@ module pcl_top_tb;
       "wrap": test_wrap();
       "bist_faults": test_bist_faults();
       "resets": test_resets();
+      "handshake": test_handshake();
+      "bist_cancel": test_bist_cancel();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
