@@ -76,6 +76,51 @@ foreach port {clk pclk tck} {
 set clock_cells [dict get [clock_walk $clock_ports] cells]
 puts "eco: [dict size $clock_cells] clock tree cells are left alone"
 
+# A block that sets eco_clock_slew_limit (ps at the slow corner) gets a faster threshold voltage on
+# each leaf driver whose registers see a slower clock edge, up to two steps. Sign-off holds register
+# clock pins to 60 ps at the typical corner, about 1.32 times less than at the slow one, and the tree
+# stage sizes leaves on estimated wires: a partition leaf whose 20 registers spread 63 um gave 64 ps at
+# its far end on the extracted routes.
+proc leaf_register_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+if {[info exists eco_clock_slew_limit]} {
+  set clock_slew_swaps 0
+  foreach leaf [dict get [clock_walk $clock_ports] leaves] {
+    set net [get_nets -quiet [$leaf getName]]
+    if {$net eq ""} {
+      error "eco: leaf net [$leaf getName] not found in timing"
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $drivers]
+    for {set step 0} {$step < 2} {incr step} {
+      set slew [leaf_register_slew $net]
+      set variant [vt_variant [get_property $cell ref_name] 1]
+      if {$slew <= $eco_clock_slew_limit || $variant eq ""} {
+        break
+      }
+      puts [format "eco: leaf %s at %.1f ps, %s to %s" [get_full_name $net] $slew [get_property $cell ref_name] $variant]
+      replace_cell $cell [variant_cell $cell $variant]
+      incr clock_slew_swaps
+    }
+    set slew [leaf_register_slew $net]
+    if {$slew > $eco_clock_slew_limit} {
+      puts [format "eco: leaf %s still at %.1f ps" [get_full_name $net] $slew]
+    }
+  }
+  puts "eco: $clock_slew_swaps clock leaf swaps for slew"
+}
+
 # Cells that drive a pin of a path, launching register included, clock trees, macros and partitions
 # left out. An output port ends a path with an output pin that no cell owns.
 proc path_cells {path_end} {

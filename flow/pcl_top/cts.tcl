@@ -451,6 +451,29 @@ balance_clock_branches $clock_balance_limit $clock_balance_gate_buffer $clock_ba
   $clock_balance_rounds
 detailed_placement
 estimate_parasitics -placement
+
+# The balance delays early leaves and so moves the top's mean later: in the twelfth routing 38 balance
+# buffers took it from 741 to 814 ps against the partitions' 742 ps, and hold repair then needed 2,783
+# buffers here and did not finish at global routing. The chain is sized and trimmed again.
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [register_means $insertion_table] top_mean part_mean
+  set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]
+  puts [format "cts: after balancing, %d delay stages, top registers at %.1f ps, partition registers at %.1f ps" \
+    $stages $top_mean $part_mean]
+  if {!$change || $stages + $change < 1} {
+    break
+  }
+  incr stages $change
+  build_register_chain $stages
+}
+lassign [register_means $insertion_table] top_mean part_mean
+if {$part_mean > $top_mean} {
+  incr stages
+  build_register_chain $stages
+}
+trim_register_chain $register_chain $insertion_table "tree stage, after balancing"
+estimate_parasitics -placement
+puts [format "cts: %d delay stages after balancing" $stages]
 report_clock_latency
 
 # Repair at both corners, with the scan pins free so that shift paths get hold repair too
