@@ -110,8 +110,8 @@ Running BIST
      - 1,280
      - RTL
    * - from the entry into Run-Test/Idle on an idle block to a status load that reads done, to one ``tck`` cycle
-     - 5,132
-     - ``+test=bist``, `runs/bench_1.rst <../runs/bench_1.rst>`_
+     - 5,153
+     - ``+test=bist`` in the partition's sign-off run, `runs/clean_2.rst <../runs/clean_2.rst>`_
    * - limit, and the wait that this procedure uses
      - 20,000
      - specification

@@ -474,5 +474,41 @@ the last column.
      - 0 router violations after 21 rounds; flat timing met in every mode at SS and FF
      - 4,719
      - `pcl_top_route_11.rst <pcl_top_route_11.rst>`_
+   * - pcl_part
+     - rebuilt from the mended BIST and handshake RTL in a clean clone: final, sign-off
+     - +9.1
+     - 0
+     - +5.1
+     - n/m
+     - 0 router violations after 7 rounds; sign-off FAIL on clock slew at TT (2 pins, 63.955 ps against 60)
+     - 7,157
+     - `clean_2.rst <clean_2.rst>`_
+   * - pcl_part
+     - the same routes after the leaf clock slew repair: final, sign-off
+     - +9.1
+     - 0
+     - +4.6
+     - n/m
+     - 0 router violations; sign-off SIGNOFF PASS (29 checks)
+     - 7,157
+     - `clean_2.rst <clean_2.rst>`_
+   * - pcl_top
+     - twelfth routing, first run on the mended RTL: global routing, stopped in its hold repair
+     - n/m
+     - n/m
+     - -45.1 before repair
+     - n/m
+     - n/r
+     - n/m
+     - `clean_2.rst <clean_2.rst>`_
+   * - pcl_top
+     - twelfth routing, second run on the mended RTL, the chain sized again after the leaf balance: final
+     - +1.6
+     - 0
+     - +10.6
+     - 0 after 9 extra iterations
+     - 0 router violations after 22 rounds
+     - n/m
+     - `clean_2.rst <clean_2.rst>`_
 
 n/m: not measured in that run.

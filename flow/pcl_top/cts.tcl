@@ -452,9 +452,8 @@ balance_clock_branches $clock_balance_limit $clock_balance_gate_buffer $clock_ba
 detailed_placement
 estimate_parasitics -placement
 
-# The balance delays early leaves and so moves the top's mean later: in the twelfth routing 38 balance
-# buffers took it from 741 to 814 ps against the partitions' 742 ps, and hold repair then needed 2,783
-# buffers here and did not finish at global routing. The chain is sized and trimmed again.
+# The balance delays early leaves, so the top's mean can move after the trim above. The chain is measured,
+# resized and trimmed again.
 for {set round 1} {$round <= 4} {incr round} {
   lassign [register_means $insertion_table] top_mean part_mean
   set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]

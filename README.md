@@ -9,28 +9,23 @@ built in ASAP7 at 1.0625 GHz as one hardened lookup partition (`pcl_part`), plac
 
 ![Released top level: four partitions around the spine, line buffers beside the middle, overflow macros at the spine's ends](runs/release_1.png)
 
-**Release 1.0** is the build of commit b8cbd30. A clone of that commit with an empty build folder ran `make -j2
-signoff SIGNOFF_JOBS=8` to its end in 3 hours 47.8 minutes: it built both levels from synthesis to GDS and ended
-SIGNOFF PASS for the partition (28 checks) and for the top (30 checks), and `signoff run --release` passes at both
-levels on the same databases ([runs/release_1.rst](runs/release_1.rst)). The records of that run, and
-`runs/signoff.csv` written from it, were committed after it; no RTL, constraint, flow script or sign-off
-configuration changed.
+**Current RTL.** Commit 4e56502 mends six faults of the core handshake and of the BIST status under resets and
+cancelled runs: STATUS.RELOAD set by `rst_n` alone, or left clear when a run went on past a write of 1 or past
+`presetn`; MBIST_STATUS reading done from an earlier run after a start that never reached the engines; engines that
+stepped on after a run was called off; and TBL_CMD responses that did not say what the `clk` side had done when
+`rst_n` cut the access. The change reaches the partition's BIST engine, so both levels were built again from an
+empty build folder ([runs/clean_2.rst](runs/clean_2.rst)). The bench runs `+test=handshake` and `+test=bist_cancel`
+fail on the RTL before the mend and pass on it.
 
-**After the release**, the top was built again from its tree stage in the release's clone, which `make` brought to
-commit 26c74d2 and reran only where the inputs' content changed (the eleventh routing,
-[runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst)). The tree stage now balances the top's registers against the
-partitions' measured mean clock insertion and trims the delay chain by threshold-voltage swaps, the repair stage
-repeats the trim on the extracted routes, and the hold stage judges the endpoints that its mode sessions cannot time
-and holds paths from input ports to a larger target. On that build the top's whole sign-off ends SIGNOFF PASS (30
-checks), the partition's sign-off passes again on its unchanged database, and `make flat-sta` meets setup and hold
-in every mode at SS and FF. The targets table gives that build's figures where a row names it, and the release's
-elsewhere.
+On that build the partition ends SIGNOFF PASS (29 checks), after a repair stage change that gives one wide leaf's
+clock driver a faster threshold voltage. The top was built on it to GDS (the twelfth routing, after a change to its tree stage) with no routing violation, at setup +1.6 ps and hold +10.6 ps in the flow's own reading, but its sign-off run had not ended when these files were written, so the top on the current RTL is not signed off. The targets table gives the partition's figures and the bench's
+from this build (commit 574fc33). Every row of the top and of the die names the eleventh routing or release 1.0,
+whose RTL is that before the mend.
 
-Closed: every sign-off check at both levels in every mode and corner, flat timing of the whole die, the outline
-goals, throughput, latency, BIST time, IR drop, idle power, scan, BIST and the four-state check on the final
-netlists, the hand-off views and their Liberty model check. Open: the rebuilt top has not been through a release
-run from a clean clone of one commit, and the top's tree stage does not repeat exactly from run to run. The open
-items are listed at the end.
+**Release 1.0** is the build of commit b8cbd30, which ended SIGNOFF PASS at both levels in a clean clone
+([runs/release_1.rst](runs/release_1.rst)). After it, the top was built again from its tree stage at commit
+26c74d2 (the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst)), which ended SIGNOFF PASS
+(30 checks) and met flat timing in every mode at SS and FF. Both builds are of the RTL before the mend.
 
 ## Targets and results
 
@@ -38,22 +33,22 @@ items are listed at the end.
 |---|---|---|---|
 | Sustained throughput, random Manhattan layout, table a third full, keys drawn from the layout's patterns so that at most half of the lookups other than blank and solid hit, sensitive windows few and scattered (more hits, or sensitive windows that come together, lower the rate to about 5.7 to 6.2) | at least 6.5 windows a cycle | 6.615, the least of nine seeds (seed 1103; the others 6.731 to 7.477) | bench run `test=workload`, sign-off bench at both levels, [runs/bench_3.rst](runs/bench_3.rst), bench at commit bbeb0a5; the release's sign-off bench runs (build of commit b8cbd30) read the same |
 | Latency, no conflict or chain in the window's group and at most two records waiting ahead of it (a delay passes to later windows while beats arrive at the full rate) | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Memory BIST of all 25 macros | at most 20,000 cycles | 5,132 | bench run `test=bist`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +5.5 ps at SS, hold +6.2 ps at FF, in every mode | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Memory BIST of all 25 macros | at most 20,000 cycles | 5,153 | bench run `test=bist`, partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
+| Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +9.1 ps at SS, hold +4.6 ps at FF, in every mode | partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +3.8 ps at SS in func and bist (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`), hold +8.4 ps at FF in every mode | eleventh routing, sign-off, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read +17.1 and +10.3 ps |
 | Flat timing of the whole die, every mode, SS and FF | no negative slack | met: setup +6.6 ps at SS in func and bist, hold +16.8 ps at SS and +5.5 ps at FF (a partition path) in every mode; `FLAT TIMING PASS` | `make -j2 flat-sta` on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release missed setup by 1.5 ps ([runs/release_1.rst](runs/release_1.rst)) |
 | Detailed routing, top | no violation | 0 after 21 rounds (117 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| Detailed routing, partition | no violation | 0 after 6 rounds (43.0 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Detailed routing, partition | no violation | 0 after 7 rounds (53.7 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Global routing, top | no overflow | 0, 12 extra iterations | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| Partition utilization | 54% | 53.97% of the core at sign-off (7,148 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Die area, partition | goal at most 24,660 um2 | 24,400 um2 (174.80 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Partition utilization | 54% | 53.99% of the core at sign-off (7,157 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
+| Die area, partition | goal at most 24,660 um2 | 24,408 um2 (174.85 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
-| Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 375.5 ps at SS, 264.9 ps at TT, 202.5 ps at FF in every mode; skew 73.3 ps over all registers, 25.4 ps over the port registers; sign-off `clocks` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 (the partition database equals the sixth routing's, [runs/pcl_part_route_6.rst](runs/pcl_part_route_6.rst)) |
+| Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 379.6 ps at SS, 268.3 ps at TT, 205.5 ps at FF in every mode; skew 82.6 ps over all registers, 45.7 ps over the port registers; clock slew 58.9 ps at TT; sign-off `clocks` passes | [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 722.1 ps at SS, 531.2 ps at TT, 419.0 ps at FF in every mode; skew 164.0 ps over all of them; port registers within 34.1 ps of the mean in func and bist and 49.6 ps in shift and capture; worst clock edge 42.3 ps; sign-off `clocks` passes | sign-off figures, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read 698.0, 505.6 and 392.0 ps |
 | Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| Instances a partition | 24,000 planned | 46,826 synthesized | release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Instances a partition | 24,000 planned | 46,911 synthesized | partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Instances at the top | 17,000 planned | 37,338 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | SLVT share | at most 28% | 4.74% at the top, 0.66% in the partition, 1.29% over the die | `make check-vt`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
 | IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 (partition: release) |
@@ -133,6 +128,19 @@ Changes since the freeze, up to the release:
 
 ## Open items
 
+- The top on the current RTL is not signed off. Its whole sign-off, flat timing and the netlist checks (scan shift,
+  BIST and the four-state check) were started on the twelfth routing's final database at 18:47 UTC and had not
+  ended when these files were written ([runs/clean_2.rst](runs/clean_2.rst)).
+- The top's tree stage put in 2,783 and 3,003 hold buffers in this build's two runs (4,649 endpoints, worst
+  -84.1 ps), where the eleventh routing needed 147. A fresh session on the tree database reads the top's registers
+  68 ps later than the partitions' on placement parasitics and 8.6 ps later on global-routing parasitics; the cause
+  was not found. Some of the buffers sit on setup paths: the worst at global routing, -63.0 ps, runs from
+  `u_bist/bist_own_reg` to the line buffers' write address through three of them
+  ([runs/clean_2.rst](runs/clean_2.rst)). The comment on the tree stage's second chain trim was corrected after
+  the build, so `make` would run the top again from its tree stage.
+- Not run on the current RTL's die: flat timing, `make checks` at the top, scan shift of the top, BIST and the
+  four-state check on the netlists, the hand-off views and their model check, and `.ci/run`. `make xcheck` on the
+  RTL and the function sign-off of the top (bench, coverage and mutants) pass.
 - Flat timing of the released die (release 1.0) missed setup by 1.5 ps at SS on `m_axis_tready` into the
   collector's output register, because the tree stage balanced the top's registers against the midpoint of the
   partition view's shortest and longest clock paths, 20.6 ps under the partition registers' mean late arrival. The
@@ -168,11 +176,11 @@ Changes since the freeze, up to the release:
   power-up order.
 - The bench does not reach counter saturation. The frame and row wrap at 65,536 has its own run (`+test=wrap`), which
   is too long for the run list and is started by hand.
-- Mutants: the partition's run survives 102 and 106 ([runs/bench_3.rst](runs/bench_3.rst)), and the top's
+- Mutants: the partition's run survives 101 and 105 ([runs/clean_2.rst](runs/clean_2.rst); 102 and 106 of the same two lines in [runs/bench_3.rst](runs/bench_3.rst)), and the top's
   run 4, 24 and 102 ([runs/mutants_3.rst](runs/mutants_3.rst)). All five are argued equivalent at the ports,
   not proved. Partition `rtl/pcl_part.sv:328` (`stall <= 1'b0` inverted), `rtl/pcl_part.sv:125` (the spare
   slot condition stuck at 1) and top `rtl/pcl_part_bank.sv:159` are argued in
-  [runs/mutants_2.rst](runs/mutants_2.rst), and top `rtl/pcl_top_apb.sv:211` and `rtl/pcl_part_bank.sv:87` in
+  [runs/mutants_2.rst](runs/mutants_2.rst), and top `rtl/pcl_top_apb.sv:207` (`:211` before the mend) and `rtl/pcl_part_bank.sv:87` in
   [runs/mutants_3.rst](runs/mutants_3.rst). The top's former survivors `rtl/pcl_part_cache.sv:64`,
   `rtl/pcl_part_rob.sv:129` and `rtl/pcl_part_table.sv:40` changed only when a result is known, and the
   latency bounds of the `repeats` case in `+test=latency` now catch them.
