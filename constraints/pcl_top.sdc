@@ -180,12 +180,13 @@ if {$test_free} {
 } elseif {$idle} {
   # Lockup latches ahead of a partition, found by the partition's scan input, which the top's reading
   # and the flat reading of the die both have. Repair may have put buffers between the two, so the
-  # search follows buffers for a few stages.
+  # search follows buffers for up to eight stages (four stood between scan_lockup_0_118 and
+  # u_part0/scan_in[0] in the twelfth routing).
   set part_lockups {}
   foreach lockup $lockups {
     set drivers [get_pins -of_objects $lockup -filter "direction == output"]
     set found 0
-    for {set stage 0} {$stage < 4 && !$found && [llength $drivers]} {incr stage} {
+    for {set stage 0} {$stage < 8 && !$found && [llength $drivers]} {incr stage} {
       set next {}
       foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $drivers] -filter "direction == input"] {
         if {[string match u_part*/scan_in* [get_full_name $pin]]} {
@@ -286,13 +287,14 @@ if {!$scan} {
   # clk to pclk: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 }
-# In shift every scan flop takes SI, so the register handshake's data from pclk into the core's D pins
-# is never captured. Their hold, which the tester's skew between the two clocks sets, does not apply.
+# In shift every scan flop takes SI, so the register handshake's data from pclk into the core's D pins,
+# and pclk's return of bist_runs into its synchronizer's D pin, are never captured. Their hold, which the
+# tester's skew between the two clocks sets, does not apply.
 if {$mode eq "shift" && !$test_free} {
   set handshake_d {}
   foreach pin [all_registers -clock clk -data_pins] {
     set name [get_full_name $pin]
-    if {[string match u_core/* $name] && [string match */D $name]} {
+    if {([string match u_core/* $name] || [string match u_bist/u_seen_sync/* $name]) && [string match */D $name]} {
       lappend handshake_d $pin
     }
   }
