@@ -502,13 +502,14 @@ the last column.
      - n/m
      - `clean_2.rst <clean_2.rst>`_
    * - pcl_top
-     - twelfth routing, second run on the mended RTL, the chain sized again after the leaf balance: final
-     - +1.6
+     - twelfth routing, second run on the mended RTL, the chain sized again after the leaf balance: final,
+       sign-off (FAIL on ``record`` alone), flat timing
+     - +2.5
      - 0
      - +10.6
      - 0 after 9 extra iterations
-     - 0 router violations after 22 rounds
-     - n/m
+     - 0 router violations after 22 rounds; sign-off drc passes; flat timing met in every mode at SS and FF
+     - 4,721
      - `clean_2.rst <clean_2.rst>`_
 
 n/m: not measured in that run.

@@ -186,7 +186,57 @@ partition, 1.20% over the die), ``make check-floorplan-final`` passes (outline 4
 channels 11.90 um, partition utilization 54.0%), ``make check-chains-pcl_top`` passes (32 chains of 1,018 to
 1,020), and ``make trunk-table`` reads 357.78 ps at a 50 ps edge.
 
-The top's whole sign-off (``signoff run signoff/pcl_top.toml -j 8``), ``make -j2 flat-sta`` and ``make -j3
-scan-shift-pcl_top bist-netlist xcheck-netlist`` were started on this final at 18:47 and had not ended when this
-record was written. ``make idle-power``, ``make handoff``, ``make check-model`` and ``make clock-ports-pcl_top``
+The top's first whole sign-off (``signoff run signoff/pcl_top.toml -j 8``, from 18:46:53) was stopped after its
+``slack`` check failed on two paths that the SDC's exceptions missed:
+
+::
+
+    FAIL  slack        83 of 90 items passed, 368 s
+            fail setup/func/SS: -0.29448 ns (at least 0), scan_lockup_0_118/Q to u_part0/scan_in[0]; 1 of 9961 endpoints miss, by 0.2945 ns in all
+            fail hold/shift/SS: -0.37542 ns (at least 0), u_apb/bist_seen_reg/QN to u_bist/u_seen_sync/meta_reg/D; 1 of 9999 endpoints miss, by 0.3754 ns in all
+
+Four buffers (three long-wire repeaters and the partition input driver) stood between that lockup latch and the
+partition's scan input, and the SDC's search for the latches ahead of a partition stopped after four stages; it now
+follows up to eight. The second path is the new return of ``bist_runs`` from ``pclk``; in shift every scan flop
+takes SI, so its synchronizer's D pin is never captured, and the SDC now drops its hold there as it did for the
+core's handshake D pins (7e1b50f). The same gap showed in the flat reading (func at SS, setup -264.2 ps), whose run
+was stopped too. The database was not changed.
+
+The second whole sign-off (``-j 10``) and ``make -j2 flat-sta`` were started on the same final at 18:56 with the
+corrected SDC. It ended ``SIGNOFF FAIL pcl_top (not signed off): 29 passed; failed:
+record`` (about 30 minutes): setup +2.5 ps at SS, hold +10.6 ps at FF, 90 of 90 slack items, clocks, IR drop,
+DRC, LVS, gatesim and mutants (93.3%, 95% in control logic; survivors 4, 24 and 102 as before) all pass, and
+
+::
+
+    FAIL  record       21 of 22 items passed, 0 s
+            fail excepted_endpoints: 2449, recorded as 2438 (within 0.02)
+
+The two exceptions added to the SDC above raised the count. ``signoff run --record --only
+lock,design,exceptions`` renewed that figure in ``runs/signoff.csv`` afterwards; no whole run has read it since.
+``make -j2 flat-sta`` prints ``FLAT TIMING PASS: 8 sessions, no failing endpoint``
+(20.5 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS SS (ps)
+     - Setup WNS FF (ps)
+     - Hold WNS SS (ps)
+     - Hold WNS FF (ps)
+   * - func, bist
+     - +9.1
+     - +150.0
+     - +21.9
+     - +5.7
+   * - shift, capture
+     - +722.3
+     - +839.1
+     - +21.9
+     - +5.7
+
+``make -j3 scan-shift-pcl_top bist-netlist xcheck-netlist`` (from 18:49) passes: the 32 chains at both tester
+skews, BIST on the final netlists in 4 runs (clean and three planted faults), and the four-state check (303,111
+checks, 0 unknown). ``make idle-power``, ``make handoff``, ``make check-model`` and ``make clock-ports-pcl_top``
 were not run on it.

@@ -18,9 +18,14 @@ empty build folder ([runs/clean_2.rst](runs/clean_2.rst)). The bench runs `+test
 fail on the RTL before the mend and pass on it.
 
 On that build the partition ends SIGNOFF PASS (29 checks), after a repair stage change that gives one wide leaf's
-clock driver a faster threshold voltage. The top was built on it to GDS (the twelfth routing, after a change to its tree stage) with no routing violation, at setup +1.6 ps and hold +10.6 ps in the flow's own reading, but its sign-off run had not ended when these files were written, so the top on the current RTL is not signed off. The targets table gives the partition's figures and the bench's
-from this build (commit 574fc33). Every row of the top and of the die names the eleventh routing or release 1.0,
-whose RTL is that before the mend.
+clock driver a faster threshold voltage. The top, built to GDS on the repaired partition's views (the twelfth routing), passes 29 checks of its whole
+sign-off with the SDC's exceptions corrected for two paths, setup +2.5 ps and hold +10.6 ps, and `make flat-sta`
+meets setup and hold in every mode at SS and FF (setup +9.1 ps, hold +5.7 ps). The run ends SIGNOFF FAIL on
+`record` alone: the count of endpoints under a timing exception, 2,449, differs from the 2,438 in
+`runs/signoff.csv`. The file was renewed for that figure afterwards (`--record --only lock,design,exceptions`), but no whole
+run has read it since, so the top on the current RTL is not signed off. The targets table gives this build's
+figures where a row names it, and the eleventh routing's or release 1.0's elsewhere, whose RTL is that before the
+mend.
 
 **Release 1.0** is the build of commit b8cbd30, which ended SIGNOFF PASS at both levels in a clean clone
 ([runs/release_1.rst](runs/release_1.rst)). After it, the top was built again from its tree stage at commit
@@ -35,28 +40,28 @@ whose RTL is that before the mend.
 | Latency, no conflict or chain in the window's group and at most two records waiting ahead of it (a delay passes to later windows while beats arrive at the full rate) | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,153 | bench run `test=bist`, partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +9.1 ps at SS, hold +4.6 ps at FF, in every mode | partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
-| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +3.8 ps at SS in func and bist (`m_axis_tready` to `u_collect/m_axis_tdata[51]_reg`), hold +8.4 ps at FF in every mode | eleventh routing, sign-off, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read +17.1 and +10.3 ps |
-| Flat timing of the whole die, every mode, SS and FF | no negative slack | met: setup +6.6 ps at SS in func and bist, hold +16.8 ps at SS and +5.5 ps at FF (a partition path) in every mode; `FLAT TIMING PASS` | `make -j2 flat-sta` on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release missed setup by 1.5 ps ([runs/release_1.rst](runs/release_1.rst)) |
-| Detailed routing, top | no violation | 0 after 21 rounds (117 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +2.5 ps at SS, hold +10.6 ps at FF | twelfth routing, sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Flat timing of the whole die, every mode, SS and FF | no negative slack | met: setup +9.1 ps at SS in func and bist, hold +21.9 ps at SS and +5.7 ps at FF in every mode; `FLAT TIMING PASS` | `make -j2 flat-sta` on the twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Detailed routing, top | no violation | 0 after 22 rounds (66.9 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
 | Detailed routing, partition | no violation | 0 after 7 rounds (53.7 min at 12 threads); sign-off `routing`, `drc` and `lvs` pass | [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
-| Global routing, top | no overflow | 0, 12 extra iterations | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| Global routing, top | no overflow | 0, 9 extra iterations | twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
 | Partition utilization | 54% | 53.99% of the core at sign-off (7,157 um2 of cells and 5,618 um2 of SRAMs) | sign-off figures, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Die area, partition | goal at most 24,660 um2 | 24,408 um2 (174.85 x 139.59 um, sign-off's reading); sign-off `goals` passes | [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
-| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Die area, top | goal at most 120,800 um2 | 119,705 um2 (409.37 x 292.41 um, sign-off's reading); sign-off `goals` passes | twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
 | Clock insertion and skew, partition | port registers within 5% of the period of the mean | insertion 379.6 ps at SS, 268.3 ps at TT, 205.5 ps at FF in every mode; skew 82.6 ps over all registers, 45.7 ps over the port registers; clock slew 58.9 ps at TT; sign-off `clocks` passes | [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
-| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 722.1 ps at SS, 531.2 ps at TT, 419.0 ps at FF in every mode; skew 164.0 ps over all of them; port registers within 34.1 ps of the mean in func and bist and 49.6 ps in shift and capture; worst clock edge 42.3 ps; sign-off `clocks` passes | sign-off figures, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; the release read 698.0, 505.6 and 392.0 ps |
-| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), 39 lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30; the same on the eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
+| Clock insertion and skew, top | port registers within 5% of the period of the mean | mean arrival at the top's registers 725.6 ps at SS, 527.2 ps at TT, 411.0 ps at FF in every mode; skew 147.5 ps over all of them; port registers within 30.6 ps of the mean; sign-off `clocks` passes | sign-off figures, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Outline | 1.4:1 | 409.37 x 292.41 um (1.4000:1) | `make check-floorplan-final`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Channels between partitions | at most 12 um | 11.90 um | `make check-floorplan-final`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Scan chain lengths | within 3% | partition 901 and 902 (0.11%), top 1,018 to 1,020 (0.20%), lockup latches each driving only scan inputs | `make check-chains-pcl_part check-chains-pcl_top`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
 | Instances a partition | 24,000 planned | 46,911 synthesized | partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
-| Instances at the top | 17,000 planned | 37,338 standard cells on the final database (27,739 synthesized; 1,592 of them the partition input buffers) | `make check-vt`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| SLVT share | at most 28% | 4.74% at the top, 0.66% in the partition, 1.29% over the die | `make check-vt`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| IR drop | 0.5% partition, 1.9% top | partition 0.16% (1.13 mV); top 1.04% (7.27 mV on VDD and VSS); sign-off `ir` passes | eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 (partition: release) |
+| Instances at the top | 17,000 planned | 37,306 standard cells on the final database (27,672 synthesized) | `make check-vt` and sign-off, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| SLVT share | at most 28% | 4.09% at the top, 0.67% in the partition, 1.20% over the die | `make check-vt`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| IR drop | 0.5% partition, 1.9% top | partition 0.18% (1.25 mV); top 1.31% (9.17 mV); sign-off `ir` passes | [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
 | Port registers' clocks, every mode and corner | within 5% of the period of the mean (47.05 ps in operation, 500 ps in shift and capture) | top `clk` 34.1 ps at SS, 30.4 ps at TT, 26.5 ps at FF in func and bist, 49.6, 44.6 and 40.7 ps in shift and capture; partition 25.4 ps; sign-off `clocks` passes at both levels | sign-off figures, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 (`pclk` and `tck` and the partition as in the release) |
 | Idle standard-cell power | at most 15% of full load | 4.59% at TT (2.14 mW of 46.65 mW), 9.94% at SS | `make idle-power`, eleventh routing, [runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2 |
-| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top scan-shift-pcl_part`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 ; passes again on the eleventh routing's final netlists ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; scan shift of the top only, the partition's netlist being the release's) |
-| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs (clean, and a stuck bit in a bank, a line buffer and an overflow macro) | `make bist-netlist`, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 ; passes again on the eleventh routing's final netlists ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; scan shift of the top only, the partition's netlist being the release's) |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck` (RTL at bbeb0a5), `make xcheck-netlist` on the release, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 ; passes again on the eleventh routing's final netlists ([runs/pcl_top_route_11.rst](runs/pcl_top_route_11.rst), build of commit 26c74d2; scan shift of the top only, the partition's netlist being the release's) |
+| Scan shift through every chain, both skews | length and parity as in the chain view | the 32 top chains at both tester skews (two simulations) and the partition's 8 pass on the final netlists | `make scan-shift-pcl_top scan-shift-pcl_part`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Memory BIST on the netlists | clean pass, planted faults reported | pass on the final netlists, 4 runs (clean, and a stuck bit in a bank, a line buffer and an overflow macro) | `make bist-netlist`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (303,111 checks) and on the final netlists | `make xcheck` and `make xcheck-netlist`, twelfth routing, [runs/clean_2.rst](runs/clean_2.rst), build of commit 7e1b50f |
 
 The bench, coverage and mutant figures come from each level's whole sign-off run of the release: the bench and
 coverage pass at both levels, the partition's mutants reach 100% (90% in control logic), and the top's survivors
@@ -128,9 +133,12 @@ Changes since the freeze, up to the release:
 
 ## Open items
 
-- The top on the current RTL is not signed off. Its whole sign-off, flat timing and the netlist checks (scan shift,
-  BIST and the four-state check) were started on the twelfth routing's final database at 18:47 UTC and had not
-  ended when these files were written ([runs/clean_2.rst](runs/clean_2.rst)).
+- The top on the current RTL is not signed off: its whole sign-off ended SIGNOFF FAIL on `record` alone (2,449
+  excepted endpoints against 2,438 recorded, the two exceptions that the SDC gained), and the whole run after the
+  record was renewed has not been made ([runs/clean_2.rst](runs/clean_2.rst)).
+- The current RTL's die has not been through `make signoff` and `signoff run --release` from a clean clone of one
+  commit. The build was brought by `make` from 4e56502 to 7e1b50f; the last two flow commits (a corrected comment
+  in the tree stage and the SDC's exceptions) are stage inputs of the top, so `make` would build the top again.
 - The top's tree stage put in 2,783 and 3,003 hold buffers in this build's two runs (4,649 endpoints, worst
   -84.1 ps), where the eleventh routing needed 147. A fresh session on the tree database reads the top's registers
   68 ps later than the partitions' on placement parasitics and 8.6 ps later on global-routing parasitics; the cause
@@ -138,9 +146,9 @@ Changes since the freeze, up to the release:
   `u_bist/bist_own_reg` to the line buffers' write address through three of them
   ([runs/clean_2.rst](runs/clean_2.rst)). The comment on the tree stage's second chain trim was corrected after
   the build, so `make` would run the top again from its tree stage.
-- Not run on the current RTL's die: flat timing, `make checks` at the top, scan shift of the top, BIST and the
-  four-state check on the netlists, the hand-off views and their model check, and `.ci/run`. `make xcheck` on the
-  RTL and the function sign-off of the top (bench, coverage and mutants) pass.
+- Not run on the current RTL's die: `make idle-power`, `make clock-ports-pcl_top`, the hand-off views and their
+  model check, and `.ci/run`. Flat timing, the SLVT, floorplan, chain and trunk-table checks, scan shift of both
+  levels, BIST and the four-state check on the netlists, and `make xcheck` pass.
 - Flat timing of the released die (release 1.0) missed setup by 1.5 ps at SS on `m_axis_tready` into the
   collector's output register, because the tree stage balanced the top's registers against the midpoint of the
   partition view's shortest and longest clock paths, 20.6 ps under the partition registers' mean late arrival. The
