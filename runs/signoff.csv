@@ -28,10 +28,10 @@ pcl_top,bench_workload_start_ns,151617
 pcl_top,cell_area_um2,4718.58
 pcl_top,core_area_um2,118948
 pcl_top,die_area_um2,119705
-pcl_top,excepted_endpoints,2438
+pcl_top,excepted_endpoints,2449
 pcl_top,exceptions,34
 pcl_top,hold_slack_ns,0.008364
-pcl_top,max_delays_ns,14.4861
+pcl_top,max_delays_ns,14.4896
 pcl_top,period_ns,0.941
 pcl_top,power_mw,46.7746
 pcl_top,setup_slack_ns,0.003836
