@@ -287,16 +287,18 @@ if {!$scan} {
   # clk to pclk: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 }
-# In shift every scan flop takes SI, so the register handshake's data from pclk into the core's D pins,
-# and pclk's return of bist_runs into its synchronizer's D pin, are never captured. Their hold, which the
-# tester's skew between the two clocks sets, does not apply.
+# In shift every scan flop takes SI and never captures D, so no path from pclk into the D pin of a clk
+# scan flop (the register handshake's data, pclk's return of bist_runs) is captured. Their hold, which
+# the tester's skew between the two clocks sets, does not apply. Latches and plain flops keep theirs.
 if {$mode eq "shift" && !$test_free} {
   set handshake_d {}
-  foreach pin [all_registers -clock clk -data_pins] {
-    set name [get_full_name $pin]
-    if {([string match u_core/* $name] || [string match u_bist/u_seen_sync/* $name]) && [string match */D $name]} {
+  foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
+    if {[get_name $pin] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend handshake_d $pin
     }
+  }
+  if {![llength $handshake_d]} {
+    error "pcl_top.sdc: no clk scan flop D pins for the shift hold exception"
   }
   set_false_path -hold -from [get_clocks pclk] -to $handshake_d
 }

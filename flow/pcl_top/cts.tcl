@@ -423,27 +423,33 @@ proc build_register_chain {stages} {
   detailed_placement
   estimate_parasitics -placement
 }
-set stages [expr {max(1, int(round(($part_mean - $top_mean) / $register_chain_delay)))}]
-for {set round 1} {1} {incr round} {
-  build_register_chain $stages
-  lassign [register_means $insertion_table] top_mean part_mean
-  set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]
-  puts [format "cts: %d delay stages, top registers at %.1f ps, partition registers at %.1f ps" $stages \
-    $top_mean $part_mean]
-  if {!$change || $round == 4 || $stages + $change < 1} {
-    break
+# Measure the chain and rebuild it, up to four times, until the two means lie within half a stage. The
+# stages are of the slowest threshold voltage, so the trim can only speed the chain up: a chain that
+# leaves the top's registers early gets one more stage first.
+proc size_register_chain {label} {
+  global stages insertion_table register_chain register_chain_delay
+  for {set round 0} {1} {incr round} {
+    lassign [register_means $insertion_table] top_mean part_mean
+    puts [format "cts: %s, %d delay stages, top registers at %.1f ps, partition registers at %.1f ps" $label \
+      $stages $top_mean $part_mean]
+    set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]
+    if {!$change || $round == 4 || $stages + $change < 1} {
+      break
+    }
+    incr stages $change
+    build_register_chain $stages
   }
-  incr stages $change
+  if {$part_mean > $top_mean} {
+    incr stages
+    build_register_chain $stages
+  }
+  trim_register_chain $register_chain $insertion_table $label
+  estimate_parasitics -placement
+  puts [format "cts: %s, %d delay stages" $label $stages]
 }
-# The stages are of the slowest threshold voltage, so the trim can only speed the chain up here: a
-# chain that leaves the top's registers early gets one more stage first.
-if {$part_mean > $top_mean} {
-  incr stages
-  build_register_chain $stages
-}
-trim_register_chain $register_chain $insertion_table "tree stage"
-estimate_parasitics -placement
-puts [format "cts: %d delay stages" $stages]
+set stages [expr {max(1, int(round(($part_mean - $top_mean) / $register_chain_delay)))}]
+build_register_chain $stages
+size_register_chain "tree stage"
 
 # Gated branches and leaves that the tree builder left early are delayed toward the mean. Without
 # this a collector register was clocked 126 ps ahead of the register that feeds it.
@@ -452,27 +458,9 @@ balance_clock_branches $clock_balance_limit $clock_balance_gate_buffer $clock_ba
 detailed_placement
 estimate_parasitics -placement
 
-# The balance delays early leaves, so the top's mean can move after the trim above. The chain is measured,
-# resized and trimmed again.
-for {set round 1} {$round <= 4} {incr round} {
-  lassign [register_means $insertion_table] top_mean part_mean
-  set change [expr {int(round(($part_mean - $top_mean) / $register_chain_delay))}]
-  puts [format "cts: after balancing, %d delay stages, top registers at %.1f ps, partition registers at %.1f ps" \
-    $stages $top_mean $part_mean]
-  if {!$change || $stages + $change < 1} {
-    break
-  }
-  incr stages $change
-  build_register_chain $stages
-}
-lassign [register_means $insertion_table] top_mean part_mean
-if {$part_mean > $top_mean} {
-  incr stages
-  build_register_chain $stages
-}
-trim_register_chain $register_chain $insertion_table "tree stage, after balancing"
-estimate_parasitics -placement
-puts [format "cts: %d delay stages after balancing" $stages]
+# The balance delays early leaves, so the top's mean can move after the trim above: the chain is sized
+# again.
+size_register_chain "tree stage, after balancing"
 report_clock_latency
 
 # Repair at both corners, with the scan pins free so that shift paths get hold repair too
