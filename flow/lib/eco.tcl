@@ -73,7 +73,8 @@ foreach port {clk pclk tck} {
     lappend clock_ports [$bterm getNet]
   }
 }
-set clock_cells [dict get [clock_walk $clock_ports] cells]
+set clock_trees [clock_walk $clock_ports]
+set clock_cells [dict get $clock_trees cells]
 puts "eco: [dict size $clock_cells] clock tree cells are left alone"
 
 # A block that sets eco_clock_slew_limit (ps at the slow corner) gets a faster threshold voltage on
@@ -93,7 +94,7 @@ proc leaf_register_slew {net} {
 
 if {[info exists eco_clock_slew_limit]} {
   set clock_slew_swaps 0
-  foreach leaf [dict get [clock_walk $clock_ports] leaves] {
+  foreach leaf [dict get $clock_trees leaves] {
     set net [get_nets -quiet [$leaf getName]]
     if {$net eq ""} {
       error "eco: leaf net [$leaf getName] not found in timing"
