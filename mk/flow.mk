@@ -95,7 +95,7 @@ build/$(1)/5_3_eco.inputs: build/$(1)/5_2_route.odb $(FLOW_COMMON) flow/lib/eco.
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.inputs
 	$$(call run_stage,$(1),$(OPENROAD) -no_init -exit flow/lib/eco.tcl,5_3_eco)
 
-build/$(1)/5_4_hold.inputs: build/$(1)/5_3_eco.odb $(FLOW_COMMON) flow/lib/eco_hold.tcl flow/lib/eco_lib.tcl flow/lib/extract.tcl \
+build/$(1)/5_4_hold.inputs: build/$(1)/5_3_eco.odb $(FLOW_COMMON) flow/lib/eco_hold.tcl flow/lib/eco_lib.tcl flow/lib/extract.tcl flow/lib/stitch.tcl \
     flow/lib/mode_slack.tcl flow/lib/model.tcl flow/$(1)/route.tcl $(wildcard flow/$(1)/hold.tcl) constraints/$(1).sdc flow-force
 	$$(hash_inputs)
 

@@ -24,8 +24,16 @@ set eco_vts {R L SL}
 if {[file exists flow/$block/eco.tcl]} {
   source flow/$block/eco.tcl
 }
+# Defaults of the settings that the block's file may give: no threshold swaps of registers, a setup
+# margin of 5 ps, and no swaps of a register that ends a path under the setup margin
 if {![info exists eco_register_vts]} {
   set eco_register_vts 0
+}
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
+if {![info exists eco_setup_endpoints]} {
+  set eco_setup_endpoints 0
 }
 proc vt_variant {master step} {
   global eco_vts dont_use_cells eco_register_vts
@@ -316,14 +324,6 @@ proc slew_repair {guard rounds} {
 # setup above its guard. Sign-off read the partition's worst hold 4.4 ps below the flow's extraction,
 # so hold aims 10 ps high. The guards are not the tree stage's margins, which at the top (25 and
 # 40 ps) left the hold cells on the partitions' outputs untouched.
-# The block's own settings (flow/BLOCK/eco.tcl, read above) may raise the setup margin.
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 5
-}
-# Whether a register that ends a path under the setup margin may take another threshold voltage too
-if {![info exists eco_setup_endpoints]} {
-  set eco_setup_endpoints 0
-}
 set eco_hold_margin 10
 set eco_setup_guard 10
 set eco_hold_guard 10

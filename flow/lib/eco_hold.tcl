@@ -9,6 +9,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/model.tcl
+source flow/lib/stitch.tcl
 source flow/$block/route.tcl
 open_stage 5_3_eco {slow fast}
 source flow/lib/eco_lib.tcl
@@ -46,8 +47,8 @@ set session_judged 0
 foreach pin [repair_endpoints] {
   set name [get_full_name $pin]
   if {![dict exists $judged $name hold]} {
-    set slack [get_property $pin slack_min]
-    if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+    set slack [finite_slack [get_property $pin slack_min]]
+    if {$slack >= 1e6} {
       continue
     }
     dict set judged $name hold $slack
@@ -88,8 +89,7 @@ set new_ids {}
 # A pin's slack, or 1e6 ps where nothing constrains it: a scan input behind a clock gate has no setup
 # check in the repair session, whose constraints cut setup from the scan inputs
 proc pin_slack {pin check} {
-  set slack [get_property $pin $check]
-  return [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : 1e6}]
+  return [finite_slack [get_property $pin $check]]
 }
 foreach record $records {
   lassign $record name hold setup pin reading target
@@ -203,14 +203,8 @@ dict for {id entry} $slow_nets {
       [[[$driver getInst] getMaster] getType] eq "CORE"} {
     set inst [$driver getInst]
     lassign [$driver getAvgXY] found x y
-    set buffer_master [[ord::get_db] findMaster $slew_buffer]
-    if {$buffer_master eq "NULL"} {
-      error "eco_hold: no master $slew_buffer"
-    }
-    set buffer [odb::dbInst_create $block_db $buffer_master eco_slew_$copies]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set driver_net [odb::dbNet_create $block_db eco_slew_net_$copies]
+    set buffer [new_inst $slew_buffer eco_slew_$copies $x $y]
+    set driver_net [new_net eco_slew_net_$copies]
     $driver_net setSigType SIGNAL
     $driver disconnect
     $driver connect $driver_net
@@ -256,15 +250,14 @@ dict for {id entry} $slow_nets {
     incr sum_x [lindex $load 1]
     incr sum_y [lindex $load 2]
   }
-  set copy [odb::dbInst_create $block_db [$inst getMaster] eco_slew_$copies]
-  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-  $copy setPlacementStatus PLACED
+  set copy [new_inst [[$inst getMaster] getName] eco_slew_$copies [expr {$sum_x / [llength $moved]}] \
+    [expr {$sum_y / [llength $moved]}]]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
-  set copy_net [odb::dbNet_create $block_db eco_slew_net_$copies]
+  set copy_net [new_net eco_slew_net_$copies]
   $copy_net setSigType SIGNAL
   [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   foreach load $moved {

@@ -20,6 +20,11 @@ proc eco_summary {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
+# A slack in ps, or 1e6 where nothing constrains the pin (no value, or an infinite one)
+proc finite_slack {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : 1e6}]
+}
+
 # Data pins of registers and the input pins of macros and partitions, clock pins left out
 proc repair_endpoints {} {
   set endpoints [all_registers -data_pins]

@@ -14,8 +14,8 @@ set check [expr {$::env(CORNER) eq "slow" ? "slack_max" : "slack_min"}]
 set channel [open $::env(SLACKS) w]
 set count 0
 foreach pin [repair_endpoints] {
-  set slack [get_property $pin $check]
-  if {[string is double -strict $slack] && abs($slack) < 1e6} {
+  set slack [finite_slack [get_property $pin $check]]
+  if {$slack < 1e6} {
     puts $channel "[get_full_name $pin]\t$slack"
     incr count
   }
