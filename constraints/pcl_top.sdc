@@ -287,18 +287,27 @@ if {!$scan} {
   # clk to pclk: asynchronous, no hold relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 }
-# In shift every scan flop takes SI and never captures D, so no path from pclk into the D pin of a clk
-# scan flop (the register handshake's data, pclk's return of bist_runs) is captured. Their hold, which
-# the tester's skew between the two clocks sets, does not apply. Latches and plain flops keep theirs.
+# In shift every scan flop takes SI and never captures D. Once the flow has inserted scan, every clk
+# flop is a scan flop (only the TAP's tck flops stay out of the chains), so no path from pclk into the D
+# pin of a clk flop (the register handshake's data, pclk's return of bist_runs) is captured, and their
+# hold, which the tester's skew between the two clocks sets, does not apply. A reading of the netlist
+# before scan takes the same pins. Latches keep their hold.
 if {$mode eq "shift" && !$test_free} {
   set handshake_d {}
+  set plain {}
   foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
-    if {[get_name $pin] eq "D" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[get_name $pin] eq "D"} {
       lappend handshake_d $pin
+      if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend plain [get_full_name $pin]
+      }
     }
   }
   if {![llength $handshake_d]} {
-    error "pcl_top.sdc: no clk scan flop D pins for the shift hold exception"
+    error "pcl_top.sdc: no clk flop D pins for the shift hold exception"
+  }
+  if {[llength $plain] && [llength $plain] < [llength $handshake_d]} {
+    error "pcl_top.sdc: [llength $plain] clk flops outside the scan chains, such as [lindex $plain 0]"
   }
   set_false_path -hold -from [get_clocks pclk] -to $handshake_d
 }

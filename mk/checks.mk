@@ -8,7 +8,7 @@ TOP_DB = build/pcl_top/$(CHECK_STAGE).odb
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-floorplan-final check-floorplan-bad \
         check-chains-pcl_part check-chains-pcl_top check-chains-bad check-lockup-fanout-bad idle-power \
-        idle-power-bad trunk-table trunk-table-bad
+        idle-power-bad trunk-table trunk-table-bad sdc-shift-guard-bad
 
 # Run a check and keep its log: $(call run_check,command,log)
 define run_check
@@ -103,6 +103,13 @@ trunk-table-bad:
 	$(call expect_failure,TABLE=$(CHECK_DIR)/bad/trunk_one_row.tsv EDGE=0 $(OPENROAD) -no_init -exit scripts/trunk_table.tcl,trunk_one_row,two at least needed)
 	$(call expect_failure,TABLE=$(TRUNK_TABLE) EDGE=500 $(OPENROAD) -no_init -exit scripts/trunk_table.tcl,trunk_edge,outside the partition)
 
+# The top's shift hold exception from pclk takes every clk flop's D pin, which holds only while every
+# clk flop is a scan flop: the constraints must stop on a plain clk flop planted in the routed top
+sdc-shift-guard-bad:
+	$(call expect_failure,STAGE=$(CHECK_STAGE) $(OPENROAD) -no_init -exit scripts/sdc_shift_guard.tcl,sdc_shift_guard,1 clk flops outside the scan chains)
+	@grep -E 'the exception takes [1-9][0-9]* clk flop D pins, 0 of them on plain flops' $(CHECK_DIR)/bad/sdc_shift_guard.log
+
 checks: check-vt check-floorplan-final check-chains-pcl_part check-chains-pcl_top idle-power trunk-table
 
-checks-bad: check-vt-bad check-floorplan-bad check-chains-bad check-lockup-fanout-bad idle-power-bad trunk-table-bad
+checks-bad: check-vt-bad check-floorplan-bad check-chains-bad check-lockup-fanout-bad idle-power-bad trunk-table-bad \
+  sdc-shift-guard-bad
