@@ -15,7 +15,7 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 409.37 x 292.41 um (1.4000:1), as measured on the final database by
-``make check-floorplan-final`` (`runs/release_1.rst <../runs/release_1.rst>`_). The partitions stand two
+``make check-floorplan-final`` on release 1.1 (`runs/clean_3.rst <../runs/clean_3.rst>`_). The partitions stand two
 by two either side of a vertical spine: ``u_part0`` north-west, ``u_part1`` south-west, ``u_part2`` north-east and
 ``u_part3`` south-east, the east ones mirrored. The horizontal channels between them are 11.90 um wide.
 
@@ -43,9 +43,8 @@ by two either side of a vertical spine: ``u_part0`` north-west, ``u_part1`` sout
 
 The flow spreads the pins of each edge evenly, each on a track of its layer. The west and east pins fill the
 channel between points 0.5 um from the two partitions that border it, and the south pins fill the spine between
-points 2 um from the partitions on either side. The positions above are the pins' placed origins in the DEF of the
-released database, whose floorplan stage wrote the same database as the tenth routing's
-(`runs/release_1.rst <../runs/release_1.rst>`_); each pin's shape is in ``pcl_top.lef`` of the hand-off views.
+points 2 um from the partitions on either side. The positions above are those of the DEF of release 1.1's final
+database (`runs/clean_3.rst <../runs/clean_3.rst>`_), the same as release 1.0's; each pin's shape is in ``pcl_top.lef`` of the hand-off views.
 
 
 Routing layers
@@ -102,10 +101,10 @@ the bumps is the chip's own and must be kept out of it.
      - the two levels below together
    * - top level (``signoff/pcl_top.limits.toml``)
      - 1.9%
-     - 1.04%, 7.27 mV on VDD and VSS (release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_)
+     - 1.31%, 9.17 mV on VSS, and 1.04% on VDD (release 1.1 sign-off, `runs/clean_3.rst <../runs/clean_3.rst>`_)
    * - partition (``signoff/pcl_part.limits.toml``)
      - 0.5%
-     - 0.16%, 1.13 mV (release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_)
+     - 0.18%, 1.25 mV (release 1.1's partition sign-off, `runs/clean_2.rst <../runs/clean_2.rst>`_)
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +114,20 @@ the bumps is the chip's own and must be kept out of it.
      - Source
    * - whole block at the workload, typical corner, sign-off's figure, which takes each partition at its own
        run's figure
-     - 46.75 mW
-     - ``runs/signoff.csv``, from the release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_
+     - 46.73 mW
+     - ``runs/signoff.csv``, from the release 1.1 sign-off, `runs/clean_3.rst <../runs/clean_3.rst>`_
    * - one partition at the workload, sign-off's figure
-     - 8.03 mW
-     - release sign-off, `runs/release_1.rst <../runs/release_1.rst>`_
+     - 8.04 mW
+     - release 1.1's partition sign-off, `runs/clean_2.rst <../runs/clean_2.rst>`_
    * - SRAM macros at the workload (18 x 1.4 mW and 7 x 0.5 mW)
      - 28.7 mW
      - the specification's macro figures
    * - standard cells with the stream stalled, share of full load
-     - 4.54% at TT, 9.86% at SS (limit 15%)
-     - ``make idle-power``, `runs/release_1.rst <../runs/release_1.rst>`_
+     - 4.43% at TT, 9.75% at SS (limit 15%)
+     - ``make idle-power``, `runs/clean_3.rst <../runs/clean_3.rst>`_
    * - standard cells with the stream stalled, in mW
-     - 2.12 mW at TT (of 46.59 mW at the workload), 3.89 mW at SS (of 39.44 mW)
-     - ``make idle-power``, `runs/release_1.rst <../runs/release_1.rst>`_
+     - 2.08 mW at TT (of 46.88 mW at the workload), 3.87 mW at SS (of 39.65 mW)
+     - ``make idle-power``, `runs/clean_3.rst <../runs/clean_3.rst>`_
 
 
 Clocks
@@ -177,33 +176,33 @@ chip's registers that talk to the block to that arrival, or take the difference 
      - Insertion delay, FF
    * - ``clk``
      - ``func``, ``bist``
-     - 697.7 ps
-     - 505.3 ps
-     - 391.8 ps
+     - 725.4 ps
+     - 527.1 ps
+     - 410.9 ps
    * - ``clk``
      - ``shift``, ``capture``
-     - 697.7 ps
-     - 505.3 ps
-     - 391.8 ps
+     - 725.4 ps
+     - 527.1 ps
+     - 410.9 ps
    * - ``pclk``
      - all
-     - 152.9 ps
-     - 106.4 ps
-     - 80.5 ps
+     - 157.9 ps
+     - 109.9 ps
+     - 83.2 ps
    * - ``tck``
      - all
-     - 163.6 ps
-     - 116.4 ps
-     - 90.0 ps
+     - 161.0 ps
+     - 115.1 ps
+     - 89.3 ps
 
-The figures are the mean arrival of each clock that the constraints count from, on the released layout (the
-``clock_mean`` column of ``make clock-ports-pcl_top``, `runs/release_1.rst <../runs/release_1.rst>`_). The registers
-on port paths lie at most 31.9 ps from that mean for ``clk`` at SS, 21.0 ps at TT and 15.4 ps at FF in operation and
-BIST, and at most 50.7, 44.3 and 39.6 ps in shift and capture; 5.7 ps for ``pclk`` and 16.1 ps for ``tck``. The
-partitions' registers see the clock through their own trees, 375.5 ps at SS, 264.9 ps at TT and 202.5 ps at FF after
-their clock pins. The top's tree clocks the four partition pins within 14 ps of each other at the tree stage. Timed
-flat, the reference register that the budgets count from stands 18.6 ps later at SS than in the hierarchical
-reading, because the partitions' registers, which dominate the die's mean, arrive later than the top's (section
+The figures are the mean arrival of each clock that the constraints count from, on release 1.1's layout (the
+``clock_mean`` column of ``make clock-ports-pcl_top``, `runs/clean_3.rst <../runs/clean_3.rst>`_). The registers
+on port paths lie at most 24.3 ps from that mean for ``clk`` at SS, 15.9 ps at TT and 16.2 ps at FF in operation and
+BIST, and at most 30.4, 21.0 and 19.3 ps in shift and capture; 6.2 ps for ``pclk`` and 16.0 ps for ``tck``. The
+partitions' registers see the clock through their own trees, 379.6 ps at SS, 268.3 ps at TT and 205.5 ps at FF after
+their clock pins (`runs/clean_2.rst <../runs/clean_2.rst>`_). The top's tree clocks the four partition pins within 14 ps of each other at the tree
+stage. On release 1.0, timed flat, the reference register that the budgets count from stood 18.6 ps later at SS
+than in the hierarchical reading, because the partitions' registers, which dominate the die's mean, arrive later than the top's (section
 Known limits).
 
 
@@ -347,7 +346,7 @@ BIST runs March C- on all 25 macros at once at the core clock, driven from the T
 20,000 ``clk`` cycles of the limit. BIST overwrites the tables and the line buffers, so load the tables again
 afterwards. The stream resumes at the next frame start.
 
-The block has 32 scan chains of 1,018 to 1,020 flip-flops with 39 lockup latches, entered through the TAP
+The block has 32 scan chains of 1,018 to 1,020 flip-flops with 40 lockup latches, entered through the TAP
 instruction SCAN_MODE. In each capture cycle the tester pulses only one of ``clk`` and ``pclk``, and your ATPG setup
 must apply this rule. The procedures, the chain structure and the format of the chain definitions are in
 Hippocampus-PCL test access.
@@ -435,20 +434,19 @@ is an estimate.
 Known limits of this release
 ----------------------------
 
-This is release 1.0, the build of commit b8cbd30 from a clean clone, whose whole sign-off runs and release runs pass
-at both levels (`runs/release_1.rst <../runs/release_1.rst>`_). The limits below are those that stay open, with the
-run that measured each.
+This is release 1.1, the build of commit 31bf456 on the RTL of commit 4e56502, whose whole sign-off runs and release
+runs pass at both levels (`runs/clean_2.rst <../runs/clean_2.rst>`_ for the partition's whole run,
+`runs/clean_3.rst <../runs/clean_3.rst>`_ for the top's and both release runs). Its build folder was started empty
+at 4e56502 and brought to 31bf456 by ``make``, which reran each stage whose inputs' content changed. The limits
+below are those that stay open, with the run that measured each.
 
-- Flat timing of the whole die (``make flat-sta``) misses setup at SS in operation and BIST by 1.5 ps on four paths
-  from ``m_axis_tready`` into the collector's output register, which the hierarchical sign-off meets by 17.1 ps;
-  every other mode and corner, and hold everywhere, is met. The port budgets count from the clock arrival at the
-  register nearest the mean of the block's registers: the flat reading takes a partition register at 760.9 ps (late
-  arrival at SS), the hierarchical reading a top register at 742.3 ps. The insertion delays above are the mean over
-  the top's registers, as sign-off reads them; the mean over every register of the die, partitions included, is
-  later. The tenth routing of the top met flat timing by 3.5 ps.
-- The block is about twice its planned size: 51,627 placed cells a partition against 24,000
-  (`runs/pcl_part_route_6.rst <../runs/pcl_part_route_6.rst>`_, the same database as the release), and about 240,000
-  over the die against 113,000.
+- The worst port setup path, ``m_axis_tready`` into ``u_collect/m_axis_tdata[57]_reg``, meets by 2.4 ps at SS in
+  sign-off, so the 470 ps budget of ``m_axis_tready`` has no room to spare. Flat timing of the whole die (``make
+  flat-sta``) meets setup by 9.1 ps and hold by 5.7 ps in every mode at SS and FF. The insertion delays above are
+  the mean over the top's registers, as sign-off reads them; the mean over every register of the die, partitions
+  included, is later.
+- The block is about twice its planned size: 51,714 placed standard cells a partition against 24,000, and about
+  244,000 over the die against 113,000 (``make check-vt``, `runs/clean_3.rst <../runs/clean_3.rst>`_).
 - Throughput meets 6.5 windows a cycle by 1.8% (6.615 at the least of nine workload cases in ``+test=workload``,
   `runs/bench_3.rst <../runs/bench_3.rst>`_).
 - With ``presetn`` first asserted after ``rst_n`` has been released, ``s_axis_tready`` stays unknown in simulation

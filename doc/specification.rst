@@ -825,12 +825,12 @@ from its neighbour. The TAP registers are not scanned, since they hold the test 
      - Value
    * - partition segment, 7,215 flip-flops / 8
      - 901 or 902
-   * - top segment, 3,757 flip-flops / 32, the TAP's aside
+   * - top segment, 3,764 flip-flops / 32, the TAP's aside
      - 117 or 118
    * - chain, sum of the two
      - 1,018 to 1,020 (0.2% apart)
    * - lockup latches at the top
-     - 39 (32 partition entries and 7 crossings from ``pclk`` to ``clk``)
+     - 40 (32 partition entries and 8 crossings from ``pclk`` to ``clk``)
 
 TAP
 ~~~
@@ -979,7 +979,7 @@ channels of 11.85 um (first placement, recorded in the runs folder).
    * - macro area, 7 x 8.36 x 28 + 2 x 16.72 x 84
      - 4,450 um2
    * - top flip-flops
-     - 3,757 scan flip-flops and the TAP's 52
+     - 3,764 scan flip-flops and the TAP's 52
    * - top cell area
      - about 2,700 um2 (7,145 um2 with the macros)
    * - spine utilization, (cells + macros) / (50 x 246)

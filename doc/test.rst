@@ -215,10 +215,10 @@ Chains
    * - chain length
      - 1,018 to 1,020 flip-flops
    * - lockup latches
-     - 39: one at each of the 32 partition entries and 7 where a top segment passes from ``pclk`` to ``clk``
+     - 40: one at each of the 32 partition entries and 8 where a top segment passes from ``pclk`` to ``clk``
 
-The chain lengths were walked in the released databases by ``make check-chains-pcl_top`` and
-``make check-floorplan-final`` (`runs/release_1.rst <../runs/release_1.rst>`_). Every scan flip-flop passes its
+The chain lengths were walked in release 1.1's databases by ``make check-chains-pcl_top`` and
+``make check-floorplan-final`` (`runs/clean_3.rst <../runs/clean_3.rst>`_). Every scan flip-flop passes its
 scan data from ``SI`` to ``QN``, so each one inverts it. The chain definitions give the inversion and
 clock of every cell.
 
@@ -233,7 +233,9 @@ Shift
 
 Shift with ``scan_en`` high and ``clk`` and ``pclk`` both at 100 MHz. The two clocks come from separate tester
 channels, and their rising edges at the block's pins must stay within 150 ps of each other. The shift constraints add
-these 150 ps to the setup and hold uncertainty of every path between the two clocks. The scan shift simulation
+these 150 ps to the setup and hold uncertainty of every path between the two clocks. A path from ``pclk`` into the
+D pin of a ``clk`` flip-flop ends where no flip-flop samples while ``scan_en`` is high, since every ``clk``
+flip-flop is a scan flip-flop, so the shift constraints check no hold on it. The scan shift simulation
 (``make scan-shift``) shifts every chain with ``pclk`` 150 ps after and 150 ps before ``clk``, and it passes on the
 released netlists (`runs/release_1.rst <../runs/release_1.rst>`_).
 
@@ -292,8 +294,8 @@ The layout flow writes the same order as ``build/pcl_top/pcl_top.scandef`` and a
 Known limits
 ~~~~~~~~~~~~
 
-On the released top (`runs/release_1.rst <../runs/release_1.rst>`_), sign-off meets setup and hold in shift and
-capture at SS, TT and FF: the worst hold is +21.2 ps at SS, from ``scan_in[28]`` into ``u_bist/status[11]_reg``,
-and +10.3 ps at FF, and flat timing of the whole die meets hold in both modes by +16.8 ps at SS and +5.4 ps at FF.
+On release 1.1's top (`runs/clean_3.rst <../runs/clean_3.rst>`_), sign-off meets setup and hold in shift and
+capture at SS, TT and FF: the worst hold is +35.0 ps at SS, from ``u_collect/in_data_q[1][1]_reg`` into the SI pin of ``u_window/u_bist/fail[1]_reg``,
+and +10.7 ps at FF, and flat timing of the whole die meets hold in both modes by +21.9 ps at SS and +5.7 ps at FF.
 The scan inputs need no stability after the clock's mean arrival beyond the 0 that the constraints assume. The
 hold misses of earlier builds on ``scan_in[20]`` and ``scan_in[14]`` are closed.

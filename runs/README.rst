@@ -511,5 +511,26 @@ the last column.
      - 0 router violations after 22 rounds; sign-off drc passes; flat timing met in every mode at SS and FF
      - 4,721
      - `clean_2.rst <clean_2.rst>`_
+   * - pcl_top
+     - first run from placement on the SDC of bebff0d, stopped in detailed routing when that SDC failed the early
+       run
+     - -50.3 at global routing
+     - n/m
+     - +17.7 at global routing
+     - n/m
+     - n/r
+     - n/m
+     - `clean_3.rst <clean_3.rst>`_
+   * - pcl_top
+     - thirteenth routing, from placement on the SDC of 8bf7f3d: final, whole sign-off with ``--record``, release
+       runs of both levels, flat timing (release 1.1)
+     - +2.4
+     - 0
+     - +10.7
+     - 0 after 9 extra iterations
+     - 0 router violations after 22 rounds; SIGNOFF PASS (29 checks), release runs SIGNOFF PASS at both levels;
+       flat timing met in every mode at SS and FF
+     - 4,720
+     - `clean_3.rst <clean_3.rst>`_
 
 n/m: not measured in that run.
