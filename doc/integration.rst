@@ -402,9 +402,12 @@ early derate::
 
    set_timing_derate -early [expr {0.95 * 0.76}] -cell_delay [get_lib_cells */pcl_top]
 
-The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on the released databases of
-both levels (``runs/release_1.rst``) measured the least ratio of the level's earliest output arrival to the model's
-arc as follows.
+The check holds each model to its allowance at SS, TT and FF. ``make check-model`` on release 1.1's databases
+(`runs/clean_3.rst <../runs/clean_3.rst>`_) measured the least ratio of the level's earliest output arrival to the
+model's arc as follows. The partition's FF model misses its allowance by 0.001 at ``tbl_rdata[115]`` (275.6 ps
+against an arc of 320.9 ps), so the top's hierarchical reading of hold from that output is 0.4 ps optimistic; the
+flat reading, which times the partition's netlist, meets hold at FF by 10.7 ps on the top's endpoints. The top's
+model, which you use, passes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -416,16 +419,16 @@ arc as follows.
      - FF
    * - ``pcl_part``
      - 0.86
-     - 0.867 (``tbl_rdata[113]``)
-     - 0.867 (``tbl_rdata[114]``)
-     - 0.862 (``tbl_rdata[114]``)
+     - 0.872 (``tbl_rdata[117]``)
+     - 0.866 (``tbl_rdata[115]``)
+     - 0.859 (``tbl_rdata[115]``), under the allowance
    * - ``pcl_top``
      - 0.76
-     - 0.800 (``prdata[7]``)
-     - 0.785 (``prdata[7]``)
-     - 0.769 (``prdata[7]``)
+     - 0.817 (``pready``)
+     - 0.819 (``pready``)
+     - 0.823 (``pready``)
 
-The top's outputs with the least ratio are the APB read data, launched on ``pclk``.
+The top's output with the least ratio is ``pready``, launched on ``pclk``.
 
 The SRAM models of the kit have a typical timing view only, so timing that rests on them, the Liberty model included,
 is an estimate.

@@ -117,8 +117,8 @@ Running BIST
      - specification
 
 ``make bist-netlist`` also runs BIST on the final netlists, once clean and once each with a stuck bit in a bank, a
-line buffer and an overflow macro, and passes on the released netlists
-(`runs/release_1.rst <../runs/release_1.rst>`_). The 5,120 operations set the time, so it scales with the ``clk``
+line buffer and an overflow macro, and passes on release 1.1's netlists
+(`runs/clean_3.rst <../runs/clean_3.rst>`_). The 5,120 operations set the time, so it scales with the ``clk``
 period. If you run ``clk`` slower, stretch step 3 in proportion.
 
 MBIST_STATUS and ``bist_mode``
@@ -236,8 +236,9 @@ channels, and their rising edges at the block's pins must stay within 150 ps of 
 these 150 ps to the setup and hold uncertainty of every path between the two clocks. A path from ``pclk`` into the
 D pin of a ``clk`` flip-flop ends where no flip-flop samples while ``scan_en`` is high, since every ``clk``
 flip-flop is a scan flip-flop, so the shift constraints check no hold on it. The scan shift simulation
-(``make scan-shift``) shifts every chain with ``pclk`` 150 ps after and 150 ps before ``clk``, and it passes on the
-released netlists (`runs/release_1.rst <../runs/release_1.rst>`_).
+(``make scan-shift``) shifts every chain with ``pclk`` 150 ps after and 150 ps before ``clk``, and it passes on
+release 1.1's netlists (`runs/clean_3.rst <../runs/clean_3.rst>`_ for the top, `runs/clean_2.rst
+<../runs/clean_2.rst>`_ for the partition).
 
 The tester may use 3 ns of the 10 ns cycle on each scan input and output. The budget counts from the mean arrival of
 the clock at the block's registers, which is the clock at the pin plus the insertion delay in Hippocampus-PCL

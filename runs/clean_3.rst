@@ -208,6 +208,8 @@ Run in the clone on the final databases, beside the sign-off runs:
 - ``make bist-netlist``: ``BIST NETLIST PASS``, 4 runs (clean, and a stuck bit in a bank, a line buffer and an
   overflow macro, each reported in its fail bit).
 - ``make xcheck-netlist``: passes, 303,111 checks over 1,870 cycles, 0 unknown.
+- ``make handoff check-model``: the views are written; the model check fails on the partition's FF model (section
+  Hand-off views and model check below) and passes for the top's models.
 - ``make clock-ports-pcl_top``: mean ``clk`` arrival 725.4, 527.1 and 410.9 ps at SS, TT and FF in every mode,
   port registers at most 24.3, 15.9 and 16.2 ps from it in func and bist and 30.4, 21.0 and 19.3 ps in shift and
   capture; ``pclk`` 157.9, 109.9 and 83.2 ps (6.2 ps at most off), ``tck`` 161.0, 115.1 and 89.3 ps (16.0 ps at
@@ -242,3 +244,22 @@ CI
 ``make early-pcl_top``, whose three timing modes stopped on the SDC's ``no clk scan flop D pins`` (above), and
 passed at 8bf7f3d (exit 0): the model tests, case check, four-state check and its failing inputs, bench, coverage
 and mutants on both levels, the partition's placement with the floorplan check, and the early runs of both levels.
+
+Hand-off views and model check
+------------------------------
+
+``make handoff`` wrote the 21 views of both levels with their manifest, which names commit 31bf456 without
+``+changes``. ``make check-model`` then stopped on the partition's FF model::
+
+    check_model: pcl_part FF output hold: the level's earliest arrival is at least 0.859 of the model's arc (at tbl_rdata[115]), early allowance 0.860
+    check_model: FAIL early tbl_rdata[115]: level's earliest arrival 0.859 of the model's, under the early allowance 0.860
+
+The partition's earliest arrival at ``tbl_rdata[115]`` at FF is 275.6 ps and the model's arc 320.9 ps, so the
+0.86 allowance that ``constraints/pcl_top.sdc`` applies to the partition's views leaves the top's hierarchical hold
+reading of paths from that output 0.4 ps optimistic. SS (0.872 at ``tbl_rdata[117]``) and TT (0.866 at
+``tbl_rdata[115]``) pass; release 1.0's partition read 0.867, 0.867 and 0.862. The flat reading, which times the
+partition's netlist, meets hold at FF by 10.7 ps on the top's endpoints. The miss stays listed; a lower allowance
+is an input of the top's stages and waits for its next layout. ``make -k check-model-pcl_top check-model-bad``
+passes: the top's models at 0.817, 0.819 and 0.823 of their arcs at SS, TT and FF (at ``pready``, allowance
+0.76), and both faulty inputs fail as they must (a 60 ps setup shift on ``s_axis_tvalid``, and an allowance of
+0.99).

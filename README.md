@@ -20,7 +20,8 @@ The change reaches the partition's BIST engine, so both levels were built again 
 thirteenth routing). The partition ends SIGNOFF PASS (29 checks) on its database of commit 574fc33, which the later
 flow commits left equal byte for byte; the top ends SIGNOFF PASS (29 checks, setup +2.4 ps, hold +10.7 ps); `signoff
 run --release` passes at both levels at 31bf456; and `make flat-sta` meets setup and hold in every mode at SS and FF
-(setup +9.1 ps, hold +5.7 ps).
+(setup +9.1 ps, hold +5.7 ps). One own check fails: the partition's FF timing model misses the early allowance
+that the top applies to it by 0.001 of its arc at one output (see Open items).
 
 **Release 1.0** is the build of commit b8cbd30, which ended SIGNOFF PASS at both levels in a clean clone
 ([runs/release_1.rst](runs/release_1.rst)). After it, the top was built again from its tree stage at commit
@@ -164,7 +165,17 @@ Changes after release 1.0, up to release 1.1:
   are made from the placed databases, whose scripts did not change), `make model` (the Murphi models, whose files
   did not change), and the hand-run `+test=wrap`. The own checks on its die ran and pass: flat timing, the SLVT,
   floorplan, chain, trunk-table, idle power and clock port checks, scan shift of the top (the partition's on the
-  same database in [runs/clean_2.rst](runs/clean_2.rst)), BIST and the four-state check on the netlists, the hand-off views and their model check ([runs/clean_3.rst](runs/clean_3.rst)).
+  same database in [runs/clean_2.rst](runs/clean_2.rst)), BIST and the four-state check on the netlists, the
+  hand-off views, and the model check of the top's models and of the partition's at SS and TT
+  ([runs/clean_3.rst](runs/clean_3.rst)).
+- `make check-model` fails on the partition's FF model: at `tbl_rdata[115]` the partition's earliest output
+  arrival, 275.6 ps, is 0.859 of the model's clock-to-output arc of 320.9 ps, under the 0.86 early allowance that
+  the top's constraints apply to the partition's views (SS 0.872 and TT 0.866 pass; release 1.0's partition read
+  0.862 at FF). The top's hierarchical hold reading of paths from that output is therefore 0.4 ps optimistic; the
+  flat reading, which times the partition's netlist, meets hold at FF by 10.7 ps on the top's endpoints and 5.7 ps
+  over the die, and the top's own models pass at every corner. A lower allowance changes
+  `constraints/pcl_top.sdc`, an input of the top's stages from global placement on, so it waits for the next
+  layout of the top ([runs/clean_3.rst](runs/clean_3.rst)).
 - Flat timing of the released die (release 1.0) missed setup by 1.5 ps at SS on `m_axis_tready` into the
   collector's output register, because the tree stage balanced the top's registers against the midpoint of the
   partition view's shortest and longest clock paths, 20.6 ps under the partition registers' mean late arrival. The
