@@ -100,12 +100,13 @@ Hold buffers of the tree stage
 
 The tree stage's hold repair (margin 25 ps, both corners, the flow's constraints with ``scan_en`` free) reads
 4,649 endpoints under the margin and puts in 3,003 buffers, where the seventh, tenth and eleventh routings needed
-364, 107 and 147. A separate session on this build's tree database, with the hold cells removed and the stage's
-clock wire setting, traced two causes:
+364, 107 and 147. Separate sessions traced two causes: the slack readings below come from the stopped run's tree
+database with the hold cells removed and the stage's clock wire setting, and the load counts from the thirteenth
+routing's tree database; the two tree stages gave equal counts.
 
-- Scan inputs. Of the 4,065 loads of the cells named ``hold*`` in the tree database, 3,338 are SI pins. A scan
-  input fed straight from its neighbour's QN meets hold at FF by about 15 ps at equal clock arrival (``clk`` to QN
-  26.0 ps, library hold 2.7 ps, uncertainty 8.0 ps; ``u_collect/in_data_q[1][34]_reg`` to ``[1][44]``, 15.4 ps
+- Scan inputs. Of the 4,065 loads of the cells named ``hold*`` in the tree database (4,033 cells), 3,338 are SI
+  pins. A scan input fed straight from its neighbour's QN meets hold at FF by about 15 ps at equal clock arrival
+  (``clk`` to QN 26.0 ps, library hold 2.7 ps, uncertainty 8.0 ps; ``u_collect/in_data_q[1][34]_reg`` to ``[1][44]``, 15.4 ps
   with ideal clocks), under the 25 ps margin. With the propagated tree, 1,224 of the collector's 1,866 SI pins read
   10 to 20 ps and 332 below 10 ps.
 - The collector's clock. Its 1,879 registers hang five levels below their clock gate, and the balance holds only
@@ -115,12 +116,13 @@ clock wire setting, traced two causes:
   registers.
 
 Why the seventh to eleventh routings needed so few was not found; their databases are gone. The buffers cost
-about 0.4% of the top's cell area, and sign-off and the flat reading meet setup and hold with them.
+0.4% of the design area by the resizer's count, which includes the macros and the partitions, and sign-off and
+the flat reading meet setup and hold with them.
 
 Sign-off
 --------
 
-``signoff run signoff/pcl_top.toml --record -j 8`` (22:52 to about 23:26), whole, on the final database:
+``signoff run signoff/pcl_top.toml --record -j 8`` (22:52 to 23:30), whole, on the final database:
 
 ::
 
