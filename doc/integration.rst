@@ -44,7 +44,8 @@ by two either side of a vertical spine: ``u_part0`` north-west, ``u_part1`` sout
 The flow spreads the pins of each edge evenly, each on a track of its layer. The west and east pins fill the
 channel between points 0.5 um from the two partitions that border it, and the south pins fill the spine between
 points 2 um from the partitions on either side. The positions above are those of the DEF of release 1.1's final
-database (`runs/clean_3.rst <../runs/clean_3.rst>`_), the same as release 1.0's; each pin's shape is in ``pcl_top.lef`` of the hand-off views.
+database (`runs/clean_3.rst <../runs/clean_3.rst>`_), the same as release 1.0's; each pin's shape is in
+``pcl_top.lef`` of the hand-off views.
 
 
 Routing layers
@@ -200,10 +201,10 @@ The figures are the mean arrival of each clock that the constraints count from, 
 on port paths lie at most 24.3 ps from that mean for ``clk`` at SS, 15.9 ps at TT and 16.2 ps at FF in operation and
 BIST, and at most 30.4, 21.0 and 19.3 ps in shift and capture; 6.2 ps for ``pclk`` and 16.0 ps for ``tck``. The
 partitions' registers see the clock through their own trees, 379.6 ps at SS, 268.3 ps at TT and 205.5 ps at FF after
-their clock pins (`runs/clean_2.rst <../runs/clean_2.rst>`_). The top's tree clocks the four partition pins within 14 ps of each other at the tree
-stage. On release 1.0, timed flat, the reference register that the budgets count from stood 18.6 ps later at SS
-than in the hierarchical reading, because the partitions' registers, which dominate the die's mean, arrive later than the top's (section
-Known limits).
+their clock pins (`runs/clean_2.rst <../runs/clean_2.rst>`_). The top's tree clocks the four partition pins within
+14 ps of each other at the tree stage. On release 1.0, timed flat, the reference register that the budgets count
+from stood 18.6 ps later at SS than in the hierarchical reading, because the partitions' registers, which dominate
+the die's mean, arrive later than the top's (section Known limits).
 
 
 Port budgets

@@ -106,8 +106,8 @@ routing's tree database; the two tree stages gave equal counts.
 
 - Scan inputs. Of the 4,065 loads of the cells named ``hold*`` in the tree database (4,033 cells), 3,338 are SI
   pins. A scan input fed straight from its neighbour's QN meets hold at FF by about 15 ps at equal clock arrival
-  (``clk`` to QN 26.0 ps, library hold 2.7 ps, uncertainty 8.0 ps; ``u_collect/in_data_q[1][34]_reg`` to ``[1][44]``, 15.4 ps
-  with ideal clocks), under the 25 ps margin. With the propagated tree, 1,224 of the collector's 1,866 SI pins read
+  (``clk`` to QN 26.0 ps, library hold 2.7 ps, uncertainty 8.0 ps; ``u_collect/in_data_q[1][34]_reg`` to
+  ``[1][44]``, 15.4 ps with ideal clocks), under the 25 ps margin. With the propagated tree, 1,224 of the collector's 1,866 SI pins read
   10 to 20 ps and 332 below 10 ps.
 - The collector's clock. Its 1,879 registers hang five levels below their clock gate, and the balance holds only
   the mean of all top registers to the partitions': at SS ``u_collect/in_data_q[0][64]_reg`` is clocked at
@@ -169,7 +169,7 @@ included. The twelfth routing's second whole run had read setup +2.5 ps and hold
      - 93.3% (28 of 30), 95% in control logic (19 of 20); survivors 4, 24 and 102 as in ``runs/mutants_3.rst``
 
 ``make -j2 flat-sta`` on the same final (22:52 to 23:11) prints ``FLAT TIMING PASS: 8 sessions, no failing
-endpoint``, with the same figures as on the twelfth routing:
+endpoint``, with the twelfth routing's figures except setup at FF (+150.2 against +150.0 ps):
 
 .. list-table::
    :header-rows: 1

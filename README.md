@@ -151,7 +151,7 @@ Changes after release 1.0, up to release 1.1:
   folder at one commit was last run for release 1.0.
 - The top's tree stage puts in some 3,000 hold buffers (3,003 in this build's last two runs, 4,649 endpoints under
   its 25 ps margin), where the seventh, tenth and eleventh routings needed 364, 107 and 147. On the tree database,
-  3,338 of the 4,065 loads of those cells are scan inputs: a scan input fed straight from its neighbour's QN meets
+  the 4,033 cells named `hold*` have 4,065 loads, 3,338 of them scan inputs: a scan input fed straight from its neighbour's QN meets
   hold at FF by about 15 ps at equal clock arrival (`clk` to QN 26.0 ps, hold 2.7 ps, uncertainty 8.0 ps), under
   the margin. Most of the 334 D pins are the collector's input registers, which hang five levels below their
   clock gate and are clocked about 60 ps after the partitions' registers at SS, while the tree stage balances only
@@ -161,8 +161,8 @@ Changes after release 1.0, up to release 1.1:
   ([runs/clean_3.rst](runs/clean_3.rst)). The 68 ps by which a fresh session had read the top's registers later
   than the partitions' on placement parasitics came from that session's clock wire estimate: with the tree
   stage's setting (`set_wire_rc -clock -layer M5`) it reads 737.0 against 739.8 ps on the same database.
-- Not run for release 1.1: `make checks-bad` other than its new `sdc-shift-guard-bad` (the other faulty inputs
-  are made from the placed databases, whose scripts did not change), `make model` (the Murphi models, whose files
+- Not run for release 1.1: `make checks-bad` other than its new `sdc-shift-guard-bad` (no script of its other
+  checks changed after 4e56502), `make model` (the Murphi models, whose files
   did not change), and the hand-run `+test=wrap`. The own checks on its die ran and pass: flat timing, the SLVT,
   floorplan, chain, trunk-table, idle power and clock port checks, scan shift of the top (the partition's on the
   same database in [runs/clean_2.rst](runs/clean_2.rst)), BIST and the four-state check on the netlists, the
@@ -184,8 +184,8 @@ Changes after release 1.0, up to release 1.1:
 - The worst port setup path of release 1.1, `m_axis_tready` into `u_collect/m_axis_tdata[57]_reg`, meets by
   2.4 ps in sign-off (the top's paths meet by 11.5 ps in the flat reading). Its data path is SLVT throughout, and
   the capture register's clock arrives 107 ps (late reference against early capture, OCV included) ahead of the
-  reference register's, so the repair stage could not reach its 20 ps margin. Shortening the top's insertion would take OCV
-  off it.
+  reference register's, so the repair stage could not reach its 20 ps margin. Shortening the top's insertion
+  would take OCV off it.
 - The register trunk balances the top's registers against the partitions' at SS, where the port setup paths
   bind. At FF the trunk's long wires keep the top's registers later, and the flat reading's reference for the port
   budgets lies about 22 ps earlier than the hierarchical one; the hold stage covers that with a fixed 25 ps
@@ -226,8 +226,8 @@ Changes after release 1.0, up to release 1.1:
 - The hold repair after routing judges func, shift, capture and bist at FF and TT in sessions of one mode and
   corner, in the hierarchical reading. On the released top it put 19 delay cells ahead of 19 endpoints under its
   10 ps margin and left none short; on the tenth routing it had left 4 at 6.8 to 9.4 ps, where a delay cell
-  gained nothing; on the thirteenth it put 47 ahead of 46 and left none short. It judges slew once, before it routes its nets again, so it does not see nets that its routing
-  moves; it copies no driver whose inputs reach a partition, and holds only the partitions' inputs, not the
+  gained nothing; on the thirteenth it put 47 ahead of 46 and left none short. It judges slew once, before it
+  routes its nets again, so it does not see nets that its routing moves; it copies no driver whose inputs reach a partition, and holds only the partitions' inputs, not the
   SRAMs', to the view's budget. Its DRT-1231 retry has not yet been seen to run.
 - The partition's stages after its floorplan do not list `flow/pcl_part/setup.tcl`, which `flow/lib/common.tcl`
   sources, among their inputs in `mk/flow.mk`, so an edit of it alone would not rerun them. The top's stages
