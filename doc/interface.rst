@@ -337,12 +337,11 @@ of the windows sensitive.
 Cycles are counted on ``clk`` edges. A beat is accepted at the edge at which ``s_axis_tvalid`` and ``s_axis_tready``
 are sampled high, and a record becomes valid at the edge after which ``m_axis_tvalid`` first shows it. The latency of a
 window is the number of edges from the acceptance of the beat that holds its pixel to the edge at which its record
-becomes valid, minus its deal slot. It is 12 for a window whose group has no bank conflict and no chain and no
-sensitive window ahead of it. Each record still waiting ahead of it, in its group or an earlier one, adds one cycle, so
-two give 14. The limit of 14 cycles holds for a window with no conflict or chain in its group and at most two records
-waiting ahead of it. A delay of any cause, a full ``m_axis`` path included, passes to every later window for as
-long as beats arrive at the full rate, because the block passes at most one group a cycle, and it drains only in cycles
-in which no group enters.
+becomes valid, minus its deal slot. It is 12 for a window whose group has no bank conflict, no chain and no
+sensitive window ahead of it, and each record still waiting ahead of it, in its group or an earlier one, adds one
+cycle, so two give 14, the limit. These figures hold where no delay passes on to the window from earlier ones: a delay
+of any cause, a full ``m_axis`` path included, passes to every later window for as long as beats arrive at the full
+rate, because the block passes at most one group a cycle, and it drains only in cycles in which no group enters.
 
 
 Registers
@@ -505,7 +504,7 @@ Each reset clears only its own domain. The clocks must run during every reset.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - clears CTRL, TBL_INDEX, TBL_WDATA and TBL_RDATA and the ``pclk`` side of the handshake; ``pready`` is low while
-       ``presetn`` is low and for the first two rising ``pclk`` edges after ``presetn`` rises; a core-register access
+       ``presetn`` is low and for the first three rising ``pclk`` edges after ``presetn`` rises; a core-register access
        started afterwards waits until the ``clk`` side has finished any access that the reset cut short
    * - ``trst_n``
      - 2 ``tck`` cycles

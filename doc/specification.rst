@@ -782,7 +782,7 @@ Each reset alone does the following.
   reads 0, and STATUS.RELOAD stays set.
 
 No port accepts a transfer in reset. ``s_axis_tready`` and ``m_axis_tvalid`` are low, core APB accesses not yet
-taken in ``clk`` are refused with ``pslverr``, ``pready`` is low during ``presetn`` and at the first two rising edges
+taken in ``clk`` are refused with ``pslverr``, ``pready`` is low during ``presetn`` and at the first three rising edges
 after, and the partitions' ``win_ready``, ``res_valid`` and ``ovf_req_valid`` and the top's ``ovf_req_ready`` and
 ``ovf_rsp_valid`` are low.
 
@@ -979,7 +979,7 @@ channels of 11.85 um (first placement, recorded in the runs folder).
    * - macro area, 7 x 8.36 x 28 + 2 x 16.72 x 84
      - 4,450 um2
    * - top flip-flops
-     - 3,764 scan flip-flops and the TAP's 52
+     - 3,764 scan flip-flops and the TAP's 101
    * - top cell area
      - about 2,700 um2 (7,145 um2 with the macros)
    * - spine utilization, (cells + macros) / (50 x 246)

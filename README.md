@@ -33,7 +33,7 @@ that the top applies to it by 0.001 of its arc at one output (see Open items).
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Sustained throughput, random Manhattan layout, table a third full, keys drawn from the layout's patterns so that at most half of the lookups other than blank and solid hit, sensitive windows few and scattered (more hits, or sensitive windows that come together, lower the rate to about 5.7 to 6.2) | at least 6.5 windows a cycle | 6.615, the least of nine seeds (seed 1103; the others 6.731 to 7.477) | bench run `test=workload`, sign-off bench at both levels, [runs/bench_3.rst](runs/bench_3.rst), bench at commit bbeb0a5; the release's sign-off bench runs (build of commit b8cbd30) read the same |
-| Latency, no conflict or chain in the window's group and at most two records waiting ahead of it (a delay passes to later windows while beats arrive at the full rate) | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
+| Latency, no conflict or chain in the window's group, at most two records waiting ahead of it, and no delay passed on from earlier windows (a delay of any cause, a full `m_axis` path included, passes to every later window while beats arrive at the full rate) | at most 14 cycles | 14 | bench run `test=latency`, release sign-off, [runs/release_1.rst](runs/release_1.rst), build of commit b8cbd30 |
 | Memory BIST of all 25 macros | at most 20,000 cycles | 5,153 | bench run `test=bist`, partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Setup and hold, partition, every mode and corner | no negative slack | sign-off `slack` passes 72 of 72 items: setup +9.1 ps at SS, hold +4.6 ps at FF, in every mode | partition sign-off, [runs/clean_2.rst](runs/clean_2.rst), build of commit 574fc33 |
 | Setup and hold, top, every mode and corner | no negative slack | sign-off `slack` passes 90 of 90 items: setup +2.4 ps at SS, hold +10.7 ps at FF | thirteenth routing, sign-off, [runs/clean_3.rst](runs/clean_3.rst), build of commit 8bf7f3d |
