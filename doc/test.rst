@@ -297,6 +297,7 @@ Known limits
 
 On release 1.1's top (`runs/clean_3.rst <../runs/clean_3.rst>`_), sign-off meets setup and hold in shift and
 capture at SS, TT and FF: the worst hold is +35.0 ps at SS, from ``u_collect/in_data_q[1][1]_reg`` into the SI
-pin of ``u_window/u_bist/fail[1]_reg``, and +10.7 ps at FF, and flat timing of the whole die meets hold in both modes by +21.9 ps at SS and +5.7 ps at FF.
+pin of ``u_window/u_bist/fail[1]_reg``, and +10.7 ps at FF, and flat timing of the whole die meets hold in both
+modes by +21.9 ps at SS and +5.7 ps at FF.
 The scan inputs need no stability after the clock's mean arrival beyond the 0 that the constraints assume. The
 hold misses of earlier builds on ``scan_in[20]`` and ``scan_in[14]`` are closed.

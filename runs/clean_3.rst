@@ -107,8 +107,8 @@ routing's tree database; the two tree stages gave equal counts.
 - Scan inputs. Of the 4,065 loads of the cells named ``hold*`` in the tree database (4,033 cells), 3,338 are SI
   pins. A scan input fed straight from its neighbour's QN meets hold at FF by about 15 ps at equal clock arrival
   (``clk`` to QN 26.0 ps, library hold 2.7 ps, uncertainty 8.0 ps; ``u_collect/in_data_q[1][34]_reg`` to
-  ``[1][44]``, 15.4 ps with ideal clocks), under the 25 ps margin. With the propagated tree, 1,224 of the collector's 1,866 SI pins read
-  10 to 20 ps and 332 below 10 ps.
+  ``[1][44]``, 15.4 ps with ideal clocks), under the 25 ps margin. With the propagated tree, 1,224 of the
+  collector's 1,866 SI pins read 10 to 20 ps and 332 below 10 ps.
 - The collector's clock. Its 1,879 registers hang five levels below their clock gate, and the balance holds only
   the mean of all top registers to the partitions': at SS ``u_collect/in_data_q[0][64]_reg`` is clocked at
   799.9 ps, while the partition's output ``res_data[64]`` reaches its D pin at 739.2 ps (clock pin at 345.8 ps and

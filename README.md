@@ -149,18 +149,18 @@ Changes after release 1.0, up to release 1.1:
   the partition's repair stage twice more (equal databases), and the top from global placement on
   ([runs/clean_2.rst](runs/clean_2.rst), [runs/clean_3.rst](runs/clean_3.rst)). `make signoff` from an empty
   folder at one commit was last run for release 1.0.
-- The top's tree stage puts in some 3,000 hold buffers (3,003 in this build's last two runs, 4,649 endpoints under
-  its 25 ps margin), where the seventh, tenth and eleventh routings needed 364, 107 and 147. On the tree database,
-  the 4,033 cells named `hold*` have 4,065 loads, 3,338 of them scan inputs: a scan input fed straight from its neighbour's QN meets
-  hold at FF by about 15 ps at equal clock arrival (`clk` to QN 26.0 ps, hold 2.7 ps, uncertainty 8.0 ps), under
-  the margin. Most of the 334 D pins are the collector's input registers, which hang five levels below their
-  clock gate and are clocked about 60 ps after the partitions' registers at SS, while the tree stage balances only
-  the mean of all top registers to the partitions' (hold -77.2 ps at `u_collect/in_data_q[0][64]_reg`). Why the
-  earlier routings needed so few was not found. Some of the buffers sit on setup paths: the worst at global
-  routing, -63.0 ps, runs from `u_bist/bist_own_reg` to the line buffers' write address through three of them
-  ([runs/clean_3.rst](runs/clean_3.rst)). The 68 ps by which a fresh session had read the top's registers later
-  than the partitions' on placement parasitics came from that session's clock wire estimate: with the tree
-  stage's setting (`set_wire_rc -clock -layer M5`) it reads 737.0 against 739.8 ps on the same database.
+- The top's tree stage puts in some 3,000 hold buffers (3,003 in this build's last two runs, 4,649 endpoints under its
+  25 ps margin), where the seventh, tenth and eleventh routings needed 364, 107 and 147. On the tree database, the
+  4,033 cells named `hold*` have 4,065 loads, 3,338 of them scan inputs: a scan input fed straight from its
+  neighbour's QN meets hold at FF by about 15 ps at equal clock arrival (`clk` to QN 26.0 ps, hold 2.7 ps, uncertainty
+  8.0 ps), under the margin. Most of the 334 D pins are the collector's input registers, which hang five levels below
+  their clock gate and are clocked about 60 ps after the partitions' registers at SS, while the tree stage balances
+  only the mean of all top registers to the partitions' (hold -77.2 ps at `u_collect/in_data_q[0][64]_reg`). Why the
+  earlier routings needed so few was not found. Some of the buffers sit on setup paths: the worst at global routing,
+  -63.0 ps, runs from `u_bist/bist_own_reg` to the line buffers' write address through three of them
+  ([runs/clean_3.rst](runs/clean_3.rst)). The 68 ps by which a fresh session had read the top's registers later than
+  the partitions' on placement parasitics came from that session's clock wire estimate: with the tree stage's setting
+  (`set_wire_rc -clock -layer M5`) it reads 737.0 against 739.8 ps on the same database.
 - Not run for release 1.1: `make checks-bad` other than its new `sdc-shift-guard-bad` (no script of its other
   checks changed after 4e56502), `make model` (the Murphi models, whose files
   did not change), and the hand-run `+test=wrap`. The own checks on its die ran and pass: flat timing, the SLVT,
@@ -227,8 +227,9 @@ Changes after release 1.0, up to release 1.1:
   corner, in the hierarchical reading. On the released top it put 19 delay cells ahead of 19 endpoints under its
   10 ps margin and left none short; on the tenth routing it had left 4 at 6.8 to 9.4 ps, where a delay cell
   gained nothing; on the thirteenth it put 47 ahead of 46 and left none short. It judges slew once, before it
-  routes its nets again, so it does not see nets that its routing moves; it copies no driver whose inputs reach a partition, and holds only the partitions' inputs, not the
-  SRAMs', to the view's budget. Its DRT-1231 retry has not yet been seen to run.
+  routes its nets again, so it does not see nets that its routing moves; it copies no driver whose inputs reach a
+  partition, and holds only the partitions' inputs, not the SRAMs', to the view's budget. Its DRT-1231 retry has
+  not yet been seen to run.
 - The partition's stages after its floorplan do not list `flow/pcl_part/setup.tcl`, which `flow/lib/common.tcl`
   sources, among their inputs in `mk/flow.mk`, so an edit of it alone would not rerun them. The top's stages
   list their settings, the stitching helpers of its tree stage, and the partition's views and clock insertion
